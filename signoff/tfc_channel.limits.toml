@@ -35,3 +35,15 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 90.72 x 56.70 um, 1:1.6, from 62% starting utilization with scan
+
+[[goal]]
+figure = "die_area_um2"
+max = 5144.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

@@ -80,3 +80,15 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_ns"
 min = 500
+
+# outline fixed at RTL freeze: 420.9 x 210.3 um, 2:1, set by the row of four partitions
+
+[[goal]]
+figure = "die_area_um2"
+max = 88550.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

@@ -1,21 +1,20 @@
 # outline
-# The die is sized from the scan-swapped cell area at the starting utilization, with its long
-# edge horizontal, and the core is the die less a margin of whole rows.
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {$cell_area / $core_utilization}]
-set a $aspect_ratio
-set m $core_margin
-set die_height [expr {(2.0 * $m * ($a + 1) + sqrt(4.0 * $m * $m * ($a + 1) ** 2 - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
-puts [format "floorplan: die %.3f x %.3f um, core %.1f um2 for %.1f um2 of cells" \
-  $die_width $die_height [expr {($die_width - 2 * $m) * $core_height}] $cell_area]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {length grid} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $grid - round($length / $grid)) > 1e-6} {
+    error "floorplan: core edge $length um is not a whole number of $grid um steps"
+  }
+}
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, %.1f%% utilization for %.1f um2 of cells" \
+  $die_width $die_height [expr {$core_width * $core_height}] \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}] $cell_area]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # pins

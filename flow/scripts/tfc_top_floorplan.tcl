@@ -12,13 +12,13 @@ proc um {value} {
 }
 
 # outline
-# The channel row sets the width, with an edge margin at each end, and the height is half of it.
 set channel [$db findMaster $channel_master]
 set channel_width [expr {double([$channel getWidth]) / $dbu}]
 set channel_height [expr {double([$channel getHeight]) / $dbu}]
 set row_width [expr {4 * $channel_width + 3 * $channel_gap}]
-set die_width [snap [expr {$row_width + 2 * $edge_margin}] $track_grid]
-set die_height [expr {[snap [expr {$die_width / $aspect_ratio - 2 * $core_margin}] $row_height] + 2 * $core_margin}]
+if {$row_width + 2 * $edge_margin > $die_width + 1e-6} {
+  error "floorplan: the channel row needs [expr {$row_width + 2 * $edge_margin}] um of the die's $die_width um"
+}
 puts [format "floorplan: die %.3f x %.3f um, channel %.3f x %.3f um" $die_width $die_height $channel_width $channel_height]
 
 initialize_floorplan -site $site \

@@ -1,8 +1,10 @@
 # outline
+# Fixed at RTL freeze from 62% starting utilization with scan, 1:1.6, in whole rows and sites.
+set die_width 90.72
+set die_height 56.70
 set core_utilization 0.62
 set utilization_tolerance 0.02
 set utilization_range [list [expr {$core_utilization - $utilization_tolerance}] [expr {$core_utilization + $utilization_tolerance}]]
-set aspect_ratio 1.6
 set core_margin 1.08
 set macro_halo 2
 set macro_count 0

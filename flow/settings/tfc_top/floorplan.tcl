@@ -1,6 +1,7 @@
 # outline
-# The channel row sets the width, with an edge margin at each end, and the height is half of it.
-set aspect_ratio 2.0
+# Fixed at RTL freeze, 2:1. The channel row with an edge margin at each end sets the width.
+set die_width 420.912
+set die_height 210.33
 set core_margin 2.16
 set edge_margin 14.0
 set channel_gap 10.0
@@ -29,7 +30,7 @@ set crossbar_cells {u_bank_crossbar.*}
 
 # layers
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M6 M7}
 set pin_layers {M4 M5 M6 M7}
 set north_layers {M5 M7}
 set west_layers {M4 M6}
