@@ -1,6 +1,8 @@
 # tree
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers take about a fifth off the insertion, and the top's reach to the channel
+# follows it.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_options {}
