@@ -95,4 +95,49 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
      - The plan states an advance of each forwarded clock over the mean clock arrival at its interface's registers, with a window at SS and FF (plan, Forwarded clocks). The integration notes give the bridge and fabric clock delay that aligns both sides. The top's tree drives each forwarded port on a line padded to the advance.
      - the clock report's forwarded-clock advances at SS and FF; open, since on the first routed top each forwarded port also kept its old port buffer on the tree as a second driver, and the report read -423 ps and 1 ps at SS
 
+Clock tree review
+-----------------
+
+The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The leaf target follows the latest channel's reach. With the plan's insertion table (210 ps inside a channel) and a line of at least 300 µm to channel 3 at about 1 ps/µm, clk_core reaches 135 + 300 + 224 = 659 ps against 595 ps, and every clk_core register is padded to it.
+     - serious
+     - The lines and the tree's inner nets run on M6 and M7, and the channel's tree uses SLVT buffers, so that channel 3's reach and the target fall together. The insertion table now gives the measured segments. The tree stage prints each clock's target and the clock report judges insertion at SS.
+     - the clock report's insertion at SS and FF
+   * - T2
+     - The crossing limit of 80 ps was shared as a 30 ps root offset and 50 ps of local mismatch, while the top and the channel each had a 50 ps skew share. A crossing inside a channel could see 30 + 50 + 50 = 130 ps, and the second routed top read 93 to 104 ps.
+     - serious
+     - A divided clock lags clk_core only as far as its own floor needs (at most 30 ps). Far register groups and late leaves of the top's free trees get lines padded to the target, and early leaves are lifted, so the top's free registers stay within about 25 ps of the target. The channel's SLVT tree has 30 ps of skew at SS.
+     - the clock report's crossing skew at SS and FF, at the two flops of every crossing
+   * - T3
+     - The crossing and read-path tables count neither local mismatch nor the 5% clock-path derate. Lines share only the cluster, so the derate applies to about 570 ps of each path.
+     - moderate
+     - The tables are design estimates. Every path is signed off with extracted parasitics and the 5% derate at SS, TT and FF in both modes, and the crossing skew, which the specification defines between clock arrivals, is measured without derate.
+     - signoff's setup and hold at every corner and mode
+   * - T4
+     - Groups are padded at SS only. A line's wire delay does not shrink at FF as the delay buffers do, so a group near the cluster (delay buffers) and a far one (wire) part at FF, which moves the forwarded-clock advance out of its FF window and costs hold at FF.
+     - moderate
+     - The lines run on M6 and M7, so their delay lies mostly in buffers. The advance, the skew and the crossing skew are measured at FF too, and the ECO stage repairs the remaining hold at FF. Padding to FF targets is not built.
+     - the clock report at FF, signoff's hold at FF
+   * - T5
+     - The SRAM write inputs need 50 ps of hold (55 ps with the 10% derate) at every corner, and nothing budgeted it. The second routed top missed hold at the banks' data inputs by up to 62 ps in shift at FF.
+     - moderate
+     - The banks are clocked 20 ps ahead of the leaf target at SS, which the one-cycle bank read gains and the writes, which cross from clk_mem with most of a cycle to spare, give up. Hold repair after the tree and the ECO stage add hold cells at the bank inputs in both modes.
+     - signoff's hold at the bank inputs in func and shift at FF
+   * - T6
+     - In shift, scan_clk passes the root muxes without the dividers, so the divided clocks arrive earlier than clk_core by the divider's delay, the reverse of the functional offset.
+     - moderate
+     - The insertion table's 70 ps delay on the clk_core branch is not built. Shift is repaired for hold together with func after the tree, at global route and in the ECO stage, and signed off in shift at SS, TT and FF.
+     - signoff's hold in shift at SS, TT and FF
+
 Checks that came out consistent in the first review: the bank schedule is free of conflicts in every core cycle, the ID loop (AR handshake to the next handshake with the same ID) is exactly 256 clk_mem cycles at 500 ns, so the loop may not grow, a slot is held about 390 of 512 cycles, and the SRAM read path fits (about 240 ps SRAM, 80 ps select and 250 ps wire, in a 700 ps input budget).

@@ -229,7 +229,11 @@ Clock tree
 
 clk_core enters at the west edge. The dividers and the test clock muxes sit in one placed cluster near the entry, where the forwarded clocks are tapped too. Each divided clock comes from one divider flop clocked by clk_core, and the ÷4 is not cascaded from clk_mem. Top flops, SRAM clock pins and channel flops share one leaf target. The top's tree reaches each channel's clock pins earlier by that channel's insertion delay, read from its abstract. The SRAM clock pins are balanced with the registers, not on a macro tree.
 
-The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 every 100 µm. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion) and its gated branches' reach (line plus the gate and its subtree), and the divided clocks' target lies 30 ps after clk_core's. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
+The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 every 100 µm. The tree's inner nets and the lines are routed on M6 and M7, whose resistance is 12 Ω/µm against 19 on M5, so that a line's delay lies mostly in its buffers and follows the register trees from SS to FF. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion) and its gated branches' reach (line plus the gate and its subtree). A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
+
+On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 40 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
+
+The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics. The top reaches the channel pins later by as much.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -359,4 +363,4 @@ Run                    Content
 ``+test=reset_all``    the three resets together at their minimum lengths
 ====================== ===================================================================================================================================================
 
-Every reset run places its reset in each clk_core cycle of a START write and of a register read, and at random points in mid-traffic, and makes an access in the first cycle after the reset ends. The scan clock runs in every run while ``test_mode`` is 0. The memory model drops its outstanding transactions on a memory or core reset, as the bridge does. One mutant of the top's last draw survives: the reset of the channel control's copy of the slot-release toggle. The bank reader clears the toggle itself with the same memory reset one core edge earlier, so the copy is equal again before any port can show the difference, and no test at the ports is known that catches it. The channel's draw leaves one survivor too: the memory reset of the beat assembler's end-of-rows flag, which every start of a job also clears before the flag is read. No run yet shows a difference at the ports, and the mutant is listed rather than answered. Scripts of the project cover the rest: a scan shift simulation through every chain, a short four-state simulation (Icarus) in which no control output is unknown after reset, flat timing across the hierarchy, the clock report (insertion, skew within each domain, crossing skew and forwarded-clock advances at SS and FF), the SLVT count, and the floorplan check (``make check-floorplan``). The floorplan check holds the placed design and the flow's settings to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+Every reset run places its reset in each clk_core cycle of a START write and of a register read, and at random points in mid-traffic, and makes an access in the first cycle after the reset ends. The scan clock runs in every run while ``test_mode`` is 0. The memory model drops its outstanding transactions on a memory or core reset, as the bridge does. Two mutants survive, one in each level's draw, and no test of the testbench can catch either. In the top's draw the channel control's copy of the slot-release toggle loses its memory reset. The bank reader clears the toggle with the same reset one core edge before the copy samples it, so the copy takes 0 at that edge with or without its reset. A simulation of the twelve runs with a second copy of the register, built without the reset, found it equal to the original at every clk_mem edge, so the mutant changes no signal of the block. In the channel's draw the beat assembler's end-of-rows flag loses its memory reset. The flag then stays set across a memory reset that follows a finished job until the next job start clears it. It is read only by the beat valid and the job end, which both wait for that start, so no port changes. An assertion bound to the beat assembler, that the flag is 0 from a memory reset until the next job start, held in every run on the design and failed on that mutant in the ``regs``, ``reset_mem``, ``reset_core`` and ``reset_all`` runs. It is not kept in the testbench, because the sign-off rejects a testbench that reaches inside the design, a bind included, and runs its mutants on a flattened netlist without internal names. Both mutants therefore stay listed. The last bench and mutant runs left only these two, with 29 of 30 and 20 of 20 caught in the channel and 30 of 30 and 19 of 20 in the top. Scripts of the project cover the rest: a scan shift simulation through every chain, a short four-state simulation (Icarus) in which no control output is unknown after reset, flat timing across the hierarchy, the clock report (insertion, skew within each domain, crossing skew and forwarded-clock advances at SS and FF), the SLVT count, and the floorplan check (``make check-floorplan``). The floorplan check holds the placed design and the flow's settings to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.

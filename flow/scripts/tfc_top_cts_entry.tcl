@@ -30,30 +30,34 @@ foreach inst $cluster {
     }
   }
 }
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
-      continue
-    }
-    set loads 0
-    set output_net ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [set output_net [$iterm getNet]] ne "NULL"} {
-        incr loads [expr {[llength [$output_net getITerms]] - 1 + [llength [$output_net getBTerms]]}]
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} {
+        continue
+      }
+      set loads 0
+      set output_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [set output_net [$iterm getNet]] ne "NULL"} {
+          incr loads [expr {[llength [$output_net getITerms]] - 1 + [llength [$output_net getBTerms]]}]
+        }
+      }
+      if {$output_net ne "" && $output_net ne "NULL" && $loads == 0 && [$output_net getSigType] eq "CLOCK"} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+        set found 1
       }
     }
-    if {$output_net ne "" && $output_net ne "NULL" && $loads == 0 && [$output_net getSigType] eq "CLOCK"} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
-      incr removed
-      set found 1
-    }
   }
+  return $removed
 }
+set removed [remove_unloaded_buffers]
 puts "cts: $rejoined cluster pins on the $clock_entry_port net again, $removed buffers removed"
 
 # The port then drives the cluster straight, and sign-off wants a buffer at every port.
@@ -91,8 +95,12 @@ detailed_placement
 # far sinks of a leaf
 # The builder's leaves on the sparse top reach registers up to 140 um away, whose clock pins
 # then read up to 250 ps of slew. Loads beyond leaf_reach_um of their leaf buffer get a
-# buffer of their own at the middle of each group of them.
+# buffer of their own at the middle of each group of them. Below a clock gate that buffer
+# hangs on the leaf. On a free register tree it stood one buffer and a long wire behind its
+# neighbours (up to 80 ps late at SS), so there it is left unfed here and gets a line of its
+# own from the cluster, padded to the leaf target like the held sinks.
 set split 0
+set far_groups {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
     continue
@@ -137,7 +145,12 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     set leaf [odb::dbNet_create $block leaf_split_${split}_net]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    set clock [clock_of_net $net]
+    if {$clock eq ""} {
+      [$buffer findITerm A] connect $net
+    } else {
+      lappend far_groups [list [$buffer getName] $clock]
+    }
     [$buffer findITerm Y] connect $leaf
     foreach entry $group {
       set load [lindex $entry 2]
@@ -149,4 +162,4 @@ foreach net [$block getNets] {
 }
 global_connect
 detailed_placement
-puts "cts: $split leaf buffers for far registers"
+puts "cts: $split leaf buffers for far registers, [llength $far_groups] of them on lines"

@@ -173,6 +173,36 @@ foreach held $held_sinks {
   set load [[$block findInst $inst_name] findITerm $pin_name]
   dict set lengths $inst_name/$pin_name [buffer_line [start_net $clock] $load [string map {/ _ . _} $inst_name]_$pin_name]
 }
+
+# far register groups of the free trees, each on a line to its leaf buffer
+proc group_mean {inst_name} {
+  set times {}
+  foreach load [[[[$::block findInst $inst_name] findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend times [pin_arrival [[$load getInst] getName] [[$load getMTerm] getName]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+# The groups' lines share one buffer at the cluster for each clock, so that they load the
+# start net once.
+set far_roots [dict create]
+proc far_root {clock} {
+  if {![dict exists $::far_roots $clock]} {
+    set start [start_net $clock]
+    lassign [[$start getFirstOutput] getAvgXY] found x y
+    set root [new_buffer $::line_buffer ${clock}_far_line_root [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    [$root findITerm A] connect $start
+    set net [new_net ${clock}_far_line_root_net]
+    [$root findITerm Y] connect $net
+    dict set ::far_roots $clock $net
+  }
+  return [dict get $::far_roots $clock]
+}
+foreach group $far_groups {
+  lassign $group inst_name clock
+  buffer_line [far_root $clock] [[$block findInst $inst_name] findITerm A] $inst_name
+}
 refresh
 
 # insertion below each held sink
@@ -184,7 +214,7 @@ foreach held $held_sinks {
   switch -glob $kind {
     block {set offset [dict get $channel_insertion $pin_name]}
     gate {set offset [expr {[dict get $means [list $clock $inst_name]] - $arrival}]}
-    sram {set offset 0.0}
+    sram {set offset $sram_clock_advance_ps}
     port:* {set offset [dict get $forwarded_advance_ps [string range $kind 5 end]]}
   }
   dict set offsets $inst_name/$pin_name $offset
@@ -193,7 +223,8 @@ foreach held $held_sinks {
 }
 
 # leaf targets
-# The divided clocks lag clk_core by divided_lag_ps, which the crossing budget allows.
+# A divided clock takes clk_core's target, or its own floor where that is later, and lags
+# clk_core by divided_lag_ps at most, which the crossing budget allows.
 set floors [dict create]
 dict for {key mean} $means {
   lassign $key clock gate
@@ -215,7 +246,7 @@ foreach clock $divided_clocks {
 }
 set targets [dict create clk_core $core_target]
 foreach clock $divided_clocks {
-  dict set targets $clock [expr {$core_target + $divided_lag_ps}]
+  dict set targets $clock [expr {max($core_target, [dict get $floors $clock])}]
 }
 dict for {clock value} $targets {
   puts [format "cts: %-8s leaf target %.1f ps (floor %.1f)" $clock $value [dict get $floors $clock]]
@@ -243,38 +274,119 @@ foreach held $held_sinks {
   lappend items [list [string map {/ _ . _} $inst_name]_$pin_name "pin_arrival $inst_name $pin_name" \
     "list \[line_end $inst_name $pin_name\]" [expr {[dict get $targets $clock] - [dict get $offsets $inst_name/$pin_name]}]]
 }
+foreach group $far_groups {
+  lassign $group inst_name clock
+  lappend items [list $inst_name "group_mean $inst_name" "list \[line_end $inst_name A\]" [dict get $targets $clock]]
+}
 set pad_delay $pad_delay_ps
 set current_means $means
-for {set round 0} {$round < $pad_rounds} {incr round} {
-  set shorts {}
+proc pad_to_targets {items} {
+  for {set round 0} {$round < $::pad_rounds} {incr round} {
+    set shorts {}
+    foreach item $items {
+      lassign $item label measure loads target
+      lappend shorts [expr {$target - [eval $measure]}]
+    }
+    set changed {}
+    foreach item $items short $shorts {
+      lassign $item label measure loads target
+      if {$short < $::pad_tolerance_ps} {
+        continue
+      }
+      set count [expr {max(1, int(round($short / $::pad_delay * ($round == 0 ? 0.5 : 1.0))))}]
+      pad_loads [eval $loads] $count ${label}_r$round
+      lappend changed [list [expr {$target - $short}] $count $measure]
+    }
+    if {![llength $changed]} {
+      break
+    }
+    refresh
+    set ::current_means [register_means]
+    set per_pad {}
+    foreach change $changed {
+      lassign $change before count measure
+      lappend per_pad [expr {([eval $measure] - $before) / $count}]
+    }
+    set ::pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$per_pad] / [llength $per_pad])}]
+    puts [format "cts: padding round %d, %d items, %.1f ps a pad" $round [llength $changed] $::pad_delay]
+  }
   foreach item $items {
     lassign $item label measure loads target
-    lappend shorts [expr {$target - [eval $measure]}]
+    puts [format "cts: %-40s %.1f ps, target %.1f" $label [eval $measure] $target]
   }
-  set changed {}
-  foreach item $items short $shorts {
-    lassign $item label measure loads target
+}
+pad_to_targets $items
+
+# early leaves
+# The builder's free register trees spread over about 100 ps on the sparse top. A leaf whose
+# registers arrive more than pad_tolerance_ps ahead of their clock's target gets delay
+# buffers in front of its leaf buffer, which takes the early half out of the spread and adds
+# no insertion.
+proc leaf_means {} {
+  set groups [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin values} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm getInst] in $::cluster || ![dict exists $values $::line_scene] || [gate_of $iterm] ne ""} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict lappend groups [list $clock [[$driver getInst] getName]] [expr {1e12 * [dict get $values $::line_scene]}]
+    }
+  }
+  return [dict map {key times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# late leaves
+# A leaf of a free tree that still arrives more than pad_tolerance_ps after its clock's
+# target, such as a leaf buffer far from its parent behind a long-wire buffer of the builder,
+# is taken off its parent and fed by a line of its own from the cluster, padded to the target.
+set late_items {}
+dict for {key mean} [leaf_means] {
+  lassign $key clock leaf
+  if {$mean - [dict get $targets $clock] < $pad_tolerance_ps} {
+    continue
+  }
+  set input [[$block findInst $leaf] findITerm A]
+  $input disconnect
+  buffer_line [far_root $clock] $input ${leaf}_late
+  lappend late_items [list ${leaf}_late "group_mean $leaf" "list \[line_end $leaf A\]" [dict get $targets $clock]]
+}
+if {[llength $late_items]} {
+  remove_unloaded_buffers
+  refresh
+  puts "cts: [llength $late_items] late leaves on lines"
+  pad_to_targets $late_items
+}
+
+set lifted 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set changed 0
+  dict for {key mean} [leaf_means] {
+    lassign $key clock leaf
+    set short [expr {[dict get $targets $clock] - $mean}]
     if {$short < $pad_tolerance_ps} {
       continue
     }
-    set count [expr {max(1, int(round($short / $pad_delay * ($round == 0 ? 0.5 : 1.0))))}]
-    pad_loads [eval $loads] $count ${label}_r$round
-    lappend changed [list [expr {$target - $short}] $count $measure]
+    set count [expr {max(1, int(round($short / $pad_delay)))}]
+    pad_loads [list [[$block findInst $leaf] findITerm A]] $count leaf_${lifted}_r$round
+    incr lifted
+    incr changed
   }
-  if {![llength $changed]} {
+  if {!$changed} {
     break
   }
   refresh
-  set current_means [register_means]
-  set per_pad {}
-  foreach change $changed {
-    lassign $change before count measure
-    lappend per_pad [expr {([eval $measure] - $before) / $count}]
-  }
-  set pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$per_pad] / [llength $per_pad])}]
-  puts [format "cts: padding round %d, %d items, %.1f ps a pad" $round [llength $changed] $pad_delay]
+  puts [format "cts: early leaves round %d, %d leaves lifted" $round $changed]
 }
-foreach item $items {
-  lassign $item label measure loads target
-  puts [format "cts: %-40s %.1f ps, target %.1f" $label [eval $measure] $target]
+dict for {key mean} [leaf_means] {
+  lassign $key clock leaf
+  dict lappend leaf_spread $clock $mean
+}
+dict for {clock means} $leaf_spread {
+  puts [format "cts: %-8s %d free leaves from %.1f to %.1f ps, target %.1f" $clock [llength $means] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [dict get $targets $clock]]
 }

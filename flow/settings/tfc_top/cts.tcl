@@ -7,8 +7,9 @@ set cts_cluster_diameter 25
 # Long wires get their buffers while the tree is balanced.
 set cts_options {-distance_between_buffers 80}
 
-# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5 at 19.
-set clock_wire_layer M5
+# The tree's inner nets and the lines run on M6 and M7 (12 ohm/um against 19 on M5), so that
+# the long lines to the channels and banks are not bound by their wires. The estimate reads M6.
+set clock_wire_layer M6
 
 # margins for the gap between placement parasitics and extracted ones
 set hold_margin_ps 5
@@ -61,7 +62,7 @@ set forwarded_clocks {clk_mem_out clk_mem clk_reg_out clk_reg}
 
 # lines and padding
 # The plan's forwarded-clock advance is 200 ps at SS, and the divided clocks lag clk_core by
-# the 30 ps of the crossing budget.
+# no more than 30 ps of the crossing budget.
 set line_scene slow
 set line_buffer BUFx12_ASAP7_75t_L
 set line_step_um 100
@@ -72,6 +73,10 @@ set pad_rounds 4
 set divided_clocks {clk_mem clk_reg}
 set divided_lag_ps 30.0
 set forwarded_advance_ps {clk_mem_out 200.0 clk_reg_out 200.0}
+# The banks are clocked 20 ps ahead of the target at SS. Their write inputs need 50 ps of
+# hold, and the one-cycle read from the banks into the channels gains as much as the
+# writes, which cross from clk_mem with most of a cycle to spare, give up.
+set sram_clock_advance_ps 20.0
 
 # far registers of a leaf
 set leaf_reach_um 40
