@@ -1,5 +1,6 @@
 include flow/flow.mk
 include scripts/own_checks.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
