@@ -27,12 +27,16 @@ function:
 ci:
 	scripts/ci.sh
 
-# every level from a clean checkout to GDS, then the command at both levels and the own
-# checks. Each part runs even when an earlier one misses, and the target fails if any did.
+# every level from a clean checkout to GDS, then the command at both levels, the own checks
+# and the hand-off views. Each part runs even when an earlier one misses, and the target
+# fails if any did.
+# RELEASE=1 judges the release bars in the same runs.
+SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout
 	@status=0; \
-	$(SIGNOFF) run signoff/tfc_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tfc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tfc_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) || status=1; \
+	$(SIGNOFF) run signoff/tfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -134,6 +134,7 @@ proc mend {check scenes margin order other other_scenes other_margin} {
       }
       while {[set next [swapped_flavor $master $order]] ne ""} {
         replace_cell $cell $next
+        dict set ::swapped [get_full_name $cell] 1
         if {[endpoint_slack $pin $other_scenes $other] < $other_margin} {
           replace_cell $cell $master
           break
@@ -190,7 +191,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $outputs output buffers added"
 
+# slew and capacitance on extracted parasitics
+if {[llength $eco_design_repair_options]} {
+  repair_design {*}$eco_design_repair_options
+}
+
 set hold_buffers 0
+set swapped [dict create]
 set hold_scenes [lsearch -all -inline [sta::scenes] *fast]
 set setup_swaps [mend max {slow} $eco_setup_margin_ps {R L L SL} min $hold_scenes $eco_hold_margin_ps]
 set hold_swaps [mend min $hold_scenes $eco_hold_margin_ps {SL L L R} max {slow} $eco_setup_margin_ps]
@@ -249,7 +256,73 @@ if {[llength $added]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $nets] nets to route again"
+
+  # The router finds no access point on an old pin whose wire a new or swapped neighbour
+  # blocks (DRT-1231) and stops, so the signal nets of every cell within a micron of a new
+  # or swapped one are routed again too. Clock wires stay as the tree was routed.
+  set changed $added
+  dict for {name flag} $swapped {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set tile [expr {10 * $dbu}]
+  set near_tiles [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMax] + $reach}]]
+    dict lappend near_tiles [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $near
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set tx [expr {[$box xMin] / $tile}]
+    set ty [expr {[$box yMin] / $tile}]
+    set found 0
+    foreach key [list [expr {$tx - 1}],[expr {$ty - 1}] $tx,[expr {$ty - 1}] [expr {$tx + 1}],[expr {$ty - 1}] \
+        [expr {$tx - 1}],$ty $tx,$ty [expr {$tx + 1}],$ty \
+        [expr {$tx - 1}],[expr {$ty + 1}] $tx,[expr {$ty + 1}] [expr {$tx + 1}],[expr {$ty + 1}]] {
+      if {![dict exists $near_tiles $key]} {
+        continue
+      }
+      foreach near [dict get $near_tiles $key] {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {!$found} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        if {[set wire [$net getWire]] ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  # pins that the router found without access in an earlier run of this stage
+  foreach name $eco_reroute_pins {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict set nets [$net getName] $net
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again, $neighbours cells beside the new or swapped ones"
   global_connect
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
   detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1

@@ -28,7 +28,7 @@ if {$both_modes} {
 estimate_parasitics -global_routing
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design {*}$design_repair_options
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp {*}$setup_repair_options
 set hold_options $hold_repair_options

@@ -31,3 +31,10 @@ set eco_hold_pins {
   u_ctrl.source_low[16]_reg/D
 }
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
+
+# no repair of slew and capacitance after routing
+set eco_design_repair_options {}
+
+# The ECO's detailed route stopped twice on this pin (DRT-1231, no access point), so its net
+# is routed again with the patch.
+set eco_reroute_pins {lane_data[70]_reg/SE}

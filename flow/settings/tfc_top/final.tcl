@@ -20,3 +20,9 @@ set eco_hold_buffer HB1xp67_ASAP7_75t_R
 set eco_hold_buffer_setup_ps 40
 set eco_hold_pins {}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
+
+# Slew and capacitance are repaired once more on the extracted wires.
+set eco_design_repair_options {-slew_margin 5}
+
+# no pins to route again
+set eco_reroute_pins {}
