@@ -45,7 +45,7 @@ OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
   CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT) REPORTS=$(OWN_REPORTS) JOBS=$(OWN_JOBS) THREADS=$(OWN_THREADS)
 OWN_SHIFT_ENV = TOP_NETLIST=$(OWN_TOP_NETLIST) CHANNEL_NETLIST=$(OWN_CHANNEL_NETLIST) \
   TOP_CHAINS=$(OWN_TOP_CHAINS) CHANNEL_CHAINS=$(OWN_CHANNEL_CHAINS)
-OWN_CHECKS := check-slvt check-utilization check-scan-shift check-flat-timing check-clocks
+OWN_CHECKS := check-slvt check-utilization check-scan-shift check-flat-timing check-clocks check-boundary
 
 .PHONY: own-checks own-views $(OWN_CHECKS)
 
@@ -65,6 +65,15 @@ endif
 check-flat-timing:
 	@mkdir -p $(OWN_REPORTS)
 	$(OWN_FLAT_ENV) $(STA) -no_init -exit scripts/flat_timing.tcl | tee $(OWN_REPORTS)/flat_timing.txt
+
+# boundary paths of the four channels, flat against the top on the channel's abstract
+OWN_CHANNEL_ABSTRACT ?= $(BUILD_DIR)/tfc_channel/abstract
+
+.PHONY: check-boundary
+check-boundary:
+	@mkdir -p $(OWN_REPORTS)
+	$(OWN_FLAT_ENV) CHANNEL_ABSTRACT=$(OWN_CHANNEL_ABSTRACT) $(STA) -no_init -exit scripts/boundary_timing.tcl \
+	  | tee $(OWN_REPORTS)/boundary_timing.txt
 
 check-clocks:
 	@mkdir -p $(OWN_REPORTS)
