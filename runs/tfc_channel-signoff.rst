@@ -74,3 +74,36 @@ Sign-off read setup 5.7 ps at func SS, hold 2.9 ps at func FF and 1.6 ps at shif
 Three items stay open. The static drop on VDD is 0.54% against the channel's 0.5% share, at the north edge. Gate-level simulation stops at 1 ns on the fill writer's assertion in the top around the channel, with the synthesized netlist as with the routed one, so the layout is not its cause. The record row waits for a run that passes.
 
 Not checked here: flat timing with the top, and the shift view's treatment of clock gates, which the flow reads too pessimistically to repair from.
+
+Third run: centred straps and an SLVT tree
+------------------------------------------
+
+The channel was built again from its floorplan with three changes. The outline is now a setting (90.72 × 56.70 µm, the same as before). The M6 straps moved up by 2.07 µm, since the VDD drop sat at a clock leaf buffer 4.9 µm above the last VDD strap with only M5 between, and now 2.8 µm are left at each edge. The tree's buffers are SLVT.
+
+The ECO stage first stopped twice in its detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin lane_data\[70\]_reg/SE does not have access point
+   Error: eco.tcl, 263 DRT-1231
+
+A second detailed route in the same session rerouted the whole block and ended with 63 violations (30 shorts, 24 end-of-line keep-outs). The ECO now routes again, in one detailed route, the signal nets of every cell within a micron of a new or swapped cell and the nets of pins named in the settings (``lane_data[70]_reg/SE``): 529 nets, 0 violations.
+
+=============================== =================== =====================
+Figure (flow, final stage)      Second run          Third run
+=============================== =================== =====================
+clk_core insertion SS mean, max 259.4, 280.0 (tree) 229.0, 247.1
+clk_core skew SS, FF            49.6, 28.2          31.0, 20.0
+clk_mem insertion SS mean       200.3               184.3
+crossing skew SS (flow)         94.9                77.6
+static drop VDD, VSS (sign-off) 0.54%, not read     0.36%, 0.35%
+=============================== =================== =====================
+
+The whole run (``signoff run signoff/tfc_channel.toml -j 5 --record``, 23 checks passed, 18 minutes) passed IR, gate-level simulation, DRC, LVS, equivalence, routing and mutants, and wrote the record. It failed on two items by less than a picosecond:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_chroma_splitter.g_byte[7].g_buffer[0].u_gate.u_icg/ENA 0.3204 ns (at most 0.32)
+   fail hold/shift/FF: -0.00052 ns (at least 0), cfg_wdata[19] to u_ctrl.source_low[19]_reg/D; 1 of 9948 endpoints miss
+
+Setup was +9.0 ps at SS. The ECO now repairs slew with a 5% margin on the extracted wires and puts a buffer ahead of ``u_ctrl.source_low[19]_reg/D``, like the five registers of the same kind before it.

@@ -29,11 +29,13 @@ set eco_hold_pins {
   u_ctrl.height[0]_reg/D
   destination2[26]_reg/D
   u_ctrl.source_low[16]_reg/D
+  u_ctrl.source_low[19]_reg/D
 }
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
-# no repair of slew and capacitance after routing
-set eco_design_repair_options {}
+# Five clock gate enables read 320.4 ps of slew at SS against 320 on the extracted wires,
+# so slew is repaired once more there.
+set eco_design_repair_options {-slew_margin 5}
 
 # The ECO's detailed route stopped twice on this pin (DRT-1231, no access point), so its net
 # is routed again with the patch.
