@@ -233,28 +233,26 @@ The top's tree is built in three steps. The channel and SRAM clock pins, the clo
 
 On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 40 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
 
-The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics. The top reaches the channel pins later by as much.
+The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Insertion is measured flat from the ``clk_core`` port at SS. The divider flop costs about 100 ps (96 to 115 ps by load), so matching clk_core to it would exceed 595 ps. The clk_core branch is therefore delayed only as far as the 80 ps crossing limit needs.
+Insertion is measured flat from the ``clk_core`` port at SS. The divided clocks start later by their divider flop, so the farthest channel's clk_mem pin sets clk_mem's floor, and clk_core's target lies at most 30 ps earlier. The figures below are the third top's tree stage on placement parasitics, with the channel's insertion from its abstract.
 
-=========================================== ======== ================ ===========
-Segment (SS, ps)                            clk_core clk_mem, clk_reg Basis
-=========================================== ======== ================ ===========
-port to the cluster                         25       25               estimate
-divider flop                                         100              library
-clock mux                                   40       40               estimate
-delay on the clk_core branch                70                        chosen
-cluster total                               135      165
-top trunk                                   250      250              estimate
-inside a channel, or the top's leaf network 210      210              estimate
-insertion at the registers                  595      625
-limit                                       595      714              requirement
-=========================================== ======== ================ ===========
+=========================================== ======== ======= ================
+Segment (SS, ps)                            clk_core clk_mem Basis
+=========================================== ======== ======= ================
+port, port buffer, clock mux, cluster buffer 93      93      tree stage
+divider flop and inverter                            60      tree stage
+line to channel 3 (375 and 394 µm)          224      244     tree stage
+inside the channel (mean)                   201      162     channel abstract
+channel 3's reach                           517      559
+leaf target                                 529      559     tree stage
+limit                                       595      714     requirement
+=========================================== ======== ======= ================
 
-About 460 ps remain below the cluster, and the clk_core insertion is the binding figure. The divided roots lag clk_core by 165 − 135 = 30 ps at SS, and by about 15 ps at FF, where cell delays are about half. Within a domain the skew limit of 100 ps is shared as 50 ps in the top's tree, channel pins included at their tapped arrival, and 50 ps inside a channel. Between the two flops of a crossing the limit of 80 ps is shared as the 30 ps root offset and 50 ps of local mismatch.
+clk_reg has no channel or gate of its own and takes clk_core's target. Within a domain the skew limit of 100 ps is shared as 50 ps in the top's tree, channel pins included at their tapped arrival, and 50 ps inside a channel. Between the two flops of a crossing the limit of 80 ps is shared as the root offset of up to 30 ps and 50 ps of local mismatch.
 
 Crossings
 ~~~~~~~~~
