@@ -107,3 +107,21 @@ The whole run (``signoff run signoff/tfc_channel.toml -j 5 --record``, 23 checks
    fail hold/shift/FF: -0.00052 ns (at least 0), cfg_wdata[19] to u_ctrl.source_low[19]_reg/D; 1 of 9948 endpoints miss
 
 Setup was +9.0 ps at SS. The ECO now repairs slew with a 5% margin on the extracted wires and puts a buffer ahead of ``u_ctrl.source_low[19]_reg/D``, like the five registers of the same kind before it.
+
+The whole run after the rows were cleared (``signoff run signoff/tfc_channel.toml -j 5``, 25 minutes, compared with the record):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 682 s
+   SIGNOFF PASS tfc_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+============================ ==================================================
+Figure                       Signed-off channel (commit dc35081)
+============================ ==================================================
+setup, worst of all corners  +5.4 ps, func SS, ``core_rst`` to a clock gate enable
+hold, worst of all corners   +0.3 ps, shift FF, ``cfg_wdata[19]`` to ``u_ctrl.height[3]_reg/D``
+static drop VDD, VSS         0.36%, 0.35% (share 0.5%)
+clock pin slew at TT         32.7 ps (at most 60)
+power                        5.46 mW
+cell area, die               3,565.1 µm², 5,143.8 µm² (1:1.6)
+============================ ==================================================
