@@ -10,11 +10,15 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Status
 
-Both levels are routed to GDS and have had a whole `signoff run`. **Neither is signed off.** The figures below come from the runs named in the table, on the flow of commit 0c243c0 for the channel and 8cf1637 for the top. The top's whole run took 82 minutes on 8 cores. Every known miss is listed in `signoff/pending` or below.
+**`tfc_channel` is signed off**: SIGNOFF PASS, 28 checks, on the flow of commit dc35081 (whole run of `signoff run signoff/tfc_channel.toml`, 25 minutes on 5 cores, record in `runs/tfc_channel-signoff.rst`). Setup is +5.4 ps (func SS), hold +0.3 ps (shift FF), the static drop 0.36% on VDD and 0.35% on VSS against the channel's 0.5% share, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. Its outline is the one fixed at RTL freeze, 90.72 × 56.70 µm.
 
-- `tfc_channel`: SIGNOFF OPEN, 24 checks pass, with setup +5.7 ps at SS, hold +1.6 ps in shift at FF, routing, DRC and LVS clean. Open: static IR drop on VDD, 0.54% against the 0.5% share; gate-level simulation, whose failure was an assertion judging random start-up contents, fixed in the bench since (`--only gatesim` passes 20 of 20) but not yet judged by a whole run; the record row.
-- `tfc_top`: SIGNOFF FAIL, 24 checks pass, among them DRC, LVS, equivalence, routing, IR, bench, coverage, mutants and gate-level simulation, with setup +22.9 ps at SS. Failed: hold at SS, TT and FF in both modes (-26.4 ps func and -62.0 ps shift at FF), 17 slew pins, the clk_core port and its divider flops with no buffer between, two drivers on each forwarded clock port, 14 constant AXI address outputs and 2 unread response bits that the configuration did not list yet (listed since), and the levels and record checks. Its IR figure (2.12%) leaves out the channels' power, since no channel run judged the channel GDS that this top holds. The top was placed and routed against the channel's views before the channel's last ECO, with the same LEF.
-- Commit 9b377da holds fixes for the faults that the top's whole run found (port drivers of the forwarded clocks, port buffers, the clk_core port buffer, listed constant outputs and unread inputs, and an ECO stage for the hold misses at FF). They have not been run yet.
+**`tfc_top` is not signed off.** Its third run (clock tree on M6 and M7 lines with far and late leaves on lines of their own, channel views written at the top's input slew with the derate kept, ECO with hold cells) was being routed when this README was written, against the signed-off channel's views. The top figures in the table below are still from the second routed top (flow of 8cf1637) and its whole run, which failed hold at every corner, slew on 17 pins, the clk_core port buffer, the forwarded-clock drivers, levels and record. Every known miss is listed in `signoff/pending`.
+
+- The top's floorplan, placement and global route of the third run read the channel's views from before its last ECO (two hold buffers and a slew repair inside the channel, same LEF). The later stages and sign-off read the signed-off channel's views, so `make` builds the top again from its floorplan.
+- The boundary comparison (`make check-boundary`, `runs/abstract-boundary.rst`) found the channel's views up to 102 ps optimistic against flat timing, from the input slew, the derate and ideal clock pins. The views are written with those since d2ece5f; the comparison has not been run on the third top yet.
+- The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification).
+- `make handoff` builds the hand-off views and was tried on the second routed top. Release 1.0 has not been made: no clean `make signoff RELEASE=1` has been run.
+- CI (`.ci/run`) passed in a clean clone of 6036cad in 14 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
 
