@@ -33,9 +33,9 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 | Channel utilization growth to routing | within the outline | 62.3% to 74.8% (+20.0% cell area) | `make own-checks` |
 | Top outline | 2:1 | 420.9 × 210.3 µm | floorplan |
 | SLVT share | ≤ 28% | 6.5% channel, 6.8% top, 6.6% flat | `make own-checks` |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +5.7 ps, hold +1.6 ps (shift FF) | `runs/tfc_channel-signoff.rst` |
-| Channel DRC, LVS, equivalence, routing | pass | pass | `runs/tfc_channel-signoff.rst` |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.54% on VDD; top 2.12% on VDD, without the channels' power | whole runs |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +5.4 ps, hold +0.3 ps (shift FF) | channel whole run, dc35081 |
+| Channel DRC, LVS, equivalence, routing, gate simulation | pass | pass | channel whole run, dc35081 |
+| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top 2.12% on VDD without the channels' power (second routed top) | whole runs |
 | Top setup at SS, TT, FF | ≥ 0 | +22.9, +168.3, +244.3 ps | whole top run |
 | Top hold, func and shift | ≥ 0 | func FF -26.4 ps (798 endpoints), shift FF -62.0 ps (1,447 endpoints) | whole top run |
 | Flat timing across the hierarchy | met | setup -22.4 ps, hold -86.9 ps at func SS (2,451 endpoints); shift SS met | `make own-checks` |
