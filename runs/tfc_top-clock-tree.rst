@@ -60,3 +60,42 @@ worst clock pin slew                235            64               60 at TT
 The stock column is from the committed stock flow. The trial column is the tree stage with the held-sink scripts on the same placement, before repair. In a trial of the whole tree stage with repair, setup and hold were met at both corners on placement parasitics (clk_core setup +24.5 ps, hold +1.5 ps). That repair took 12,831 BUFx2 hold buffers for 5,656 endpoints, almost all of them scan and pipeline paths inside clk_mem. With the kit's hold cells freed, the same repair took 4,971 HB4xp67, so the top's flow frees them.
 
 The clk_mem range is widened by about 60 free registers of the write arbiter and the fetch ports at 640 to 661 ps, which the builder put behind an extra level. The builder's long-wire repair, which adds unbalanced buffers after the tree, stays in, since the channel's routed tree was built with it. Insertion, skew within each domain (channel flops included at their tapped arrival) and crossing skew at the two flops of every crossing are judged flat on the routed views by ``scripts/clock_report.tcl``.
+
+Third tree: upper-metal lines, far and late leaves on lines
+-----------------------------------------------------------
+
+The second routed top's flat clock report read clk_core at 503.6 to 617.1 ps at SS (skew 113.5 ps against 100), and crossing skew of 93 to 104 ps against 80. Two causes showed in the tree's clock paths. Registers more than 40 µm from their leaf buffer had been given a BUFx8 on the same leaf, which put them one buffer and a long wire behind their neighbours:
+
+.. code-block:: text
+
+     9   32.3   35.5   44.2  502.1 ^ clkbuf_4_1__f_clk_core_root/Y (BUFx12_ASAP7_75t_L)
+     1    0.5   15.5   76.5  578.6 ^ leaf_split_0/Y (BUFx8_ASAP7_75t_L)
+                15.5    0.0  578.6 ^ u_bank_crossbar.read_bank_addr[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+and some leaf buffers stood far from their parent behind a long-wire buffer of the builder (``wire8572``, then 95.9 ps to ``clkbuf_leaf_51_net7862``). On a free register tree the far groups and every leaf still later than its target after padding are now fed by a line from the cluster, through one shared buffer a clock, and padded to the target; early leaves get delay buffers ahead of their leaf buffer. Lines and the tree's inner nets are routed on M6 and M7 and estimated on M6. A divided clock takes clk_core's target, or its own floor where that is later, and the banks are clocked 20 ps ahead of the target.
+
+Trials of the tree stage on the second top's placement, SS, placement parasitics:
+
+============================= =================== =================== ===================
+Free register leaves, ps      Builder's tree      Far groups on lines Late leaves too
+============================= =================== =================== ===================
+clk_core                      538.8 to 623.4      562.3 to 585.7      540.2 to 565.2
+clk_mem                       562.3 to 669.5      567.7 to 675.9      563.7 to 595.2
+============================= =================== =================== ===================
+
+The first trial with far-group lines put 19 new lines on the clock's start net, which slowed every line by about 25 ps; they now share one buffer. A trial also stopped on a name clash between a late leaf's line and its far-group line (``dbInst_create`` returned NULL), which the late lines' own suffix removed.
+
+The third top's tree stage (channel views of the signed-off channel's flow, before its last ECO) gave:
+
+.. code-block:: text
+
+   cts: u_channel3/clk_core                      clk_core line 316.5 ps over 375 um, offset 200.5 ps, reach 517.0 ps
+   cts: u_channel3/clk_mem                       clk_mem  line 396.7 ps over 394 um, offset 161.9 ps, reach 558.6 ps
+   cts: clk_core leaf target 528.6 ps (floor 517.0)
+   cts: clk_mem  leaf target 558.6 ps (floor 558.6)
+   cts: 43 late leaves on lines
+   cts: clk_mem  50 free leaves from 551.5 to 610.1 ps, target 558.6
+   cts: clk_core 20 free leaves from 523.4 to 541.7 ps, target 528.6
+   cts: clk_reg  8 free leaves from 537.0 to 541.4 ps, target 528.6
+
+The clk_core target fell from 564.9 to 528.6 ps, by the channel's shorter tree (233.8 to 200.5 ps) and the upper-metal lines. One clk_mem leaf stays 51 ps late, since its own line from the cluster is longer than the target allows. Repair after the tree added 4,689 hold buffers and left setup at +27.6 ps (clk_core) and +12.4 ps (clk_mem). Flat figures after routing are in the clock report of the top's route record.
