@@ -100,6 +100,21 @@ proc endpoint_slack {pin scenes check} {
   return $worst
 }
 
+# a buffer taken out again, its loads back on its input net
+proc take_out_buffer {name} {
+  set inst [$::block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # $check is mended in $scenes while $other holds in $other_scenes
 proc mend {check scenes margin order other other_scenes other_margin} {
   set swaps 0
@@ -147,13 +162,27 @@ proc mend {check scenes margin order other other_scenes other_margin} {
       }
     }
     # A hold miss that swaps cannot mend gets a buffer at the register, where setup can afford it.
+    # The hold cells are tried strongest first, and one that leaves setup short of its margin
+    # is taken out again: on the third routed top an HB1xp67 cost up to 100 ps of setup at SS
+    # on bank address inputs that had kept 40 ps.
     set buffers 0
-    while {$check eq "min" && $::eco_hold_buffer ne "" && $buffers < 2 && [endpoint_slack $pin $scenes $check] < $margin
+    while {$check eq "min" && [llength $::eco_hold_buffer] && $buffers < 2 && [endpoint_slack $pin $scenes $check] < $margin
            && [endpoint_slack $pin $other_scenes $other] >= $::eco_hold_buffer_setup_ps} {
-      set net [get_full_name [get_nets -of_objects $pin]]
-      incr ::hold_buffers
-      insert_buffer -buffer_cell $::eco_hold_buffer -net $net -load_pins $pin \
-        -buffer_name eco_hold$::hold_buffers -net_name eco_hold_net$::hold_buffers
+      set placed 0
+      foreach cell $::eco_hold_buffer {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        incr ::hold_buffers
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+          -buffer_name eco_hold$::hold_buffers -net_name eco_hold_net$::hold_buffers
+        if {[endpoint_slack $pin $other_scenes $other] >= $other_margin} {
+          set placed 1
+          break
+        }
+        take_out_buffer eco_hold$::hold_buffers
+      }
+      if {!$placed} {
+        break
+      }
       incr buffers
       incr swaps
     }

@@ -13,10 +13,10 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # The first routed top read hold 26 ps short at FF on extracted parasitics at 808 endpoints,
 # mostly SRAM and gated-register inputs, whose clock lines are wire-bound and so relatively
 # later at FF than the cell-bound register trees. Each such endpoint takes up to two hold
-# cells where setup keeps 40 ps.
+# cells where setup keeps 40 ps, the strongest that leaves setup its margin.
 set eco_setup_margin_ps 8
 set eco_hold_margin_ps 3
-set eco_hold_buffer HB1xp67_ASAP7_75t_R
+set eco_hold_buffer {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_hold_buffer_setup_ps 40
 set eco_hold_pins {}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
