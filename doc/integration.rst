@@ -53,7 +53,7 @@ Port            Insertion on the far side Advance, SS Window, SS    Advance, FF 
 
 The ``clk_mem_out`` window takes half of the 80 ps crossing limit, and the other half is the bridge's tolerance around its own insertion. The register port has 2.4 ns of its 4 ns period outside the block, so its window is wider. The derivation is in the plan (Clock tree, Forwarded clocks).
 
-The advances are not met yet. On the second routed top the project's clock report reads ``clk_mem_out`` at −422.5 ps at SS and −243.4 ps at FF, and ``clk_reg_out`` at 1.0 ps and 2.5 ps, because each forwarded port kept a second driver beside the line that the tree ran to it. On the same layout ``clk_core`` reaches its registers after at most 617.1 ps at SS (mean 572.7 ps) and 393.4 ps at FF.
+On the third routed top the project's clock report reads ``clk_mem_out`` at 133.4 ps at SS and 61.1 ps at FF, short of its window at both corners, and ``clk_reg_out`` at 175.1 ps and 92.8 ps, within its window. On the same layout ``clk_core`` reaches its registers after at most 589.0 ps at SS (mean 550.5 ps) and 375.6 ps at FF.
 
 Resets
 ------
@@ -151,20 +151,20 @@ The SRAM (``fakeram_256x128``) has a typical timing view only, which every corne
 Crossing skew
 -------------
 
-The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report on the second routed top with the channel's final netlist, and will be replaced when the top is routed again.
+The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report on the third routed top with the signed-off channel's netlist.
 
 ======== ======== ========= =========== ===========
 Launch   Capture  Endpoints Worst at SS Worst at FF
 ======== ======== ========= =========== ===========
-clk_core clk_mem  5,105     −103.8 ps   −53.6 ps
-clk_core clk_reg  45        −94.5 ps    −20.1 ps
-clk_mem  clk_core 1,328     93.3 ps     64.1 ps
-clk_reg  clk_core 51        92.8 ps     −55.9 ps
+clk_core clk_mem  5,105     −113.5 ps   −64.1 ps
+clk_core clk_reg  45        −53.0 ps    −28.7 ps
+clk_mem  clk_core 1,328     112.9 ps    83.2 ps
+clk_reg  clk_core 51        54.4 ps     28.8 ps
 clk_mem  clk_reg  0         none        none
 clk_reg  clk_mem  0         none        none
 ======== ======== ========= =========== ===========
 
-Every crossing that exists meets the limit at FF and misses it at SS. The reports list every flop pair with its launch and capture arrival.
+The crossings between clk_core and clk_reg meet the limit at both corners. Those between clk_core and clk_mem miss it at SS, and clk_mem to clk_core misses it at FF by 3.2 ps. The worst clk_core to clk_mem pairs lie inside the channels, whose clk_mem pin the top clocks 69 ps after clk_core at SS, and the worst clk_mem to clk_core pairs end at the banks' data inputs, which are clocked 20 ps ahead of the leaf target. The reports list every flop pair with its launch and capture arrival.
 
 Hand-off views
 --------------

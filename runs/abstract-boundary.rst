@@ -51,4 +51,22 @@ Fix
 After
 -----
 
-Not measured yet: the comparison runs on the next routed top with these views.
+Third routed top, routed against the new views (placement and global route read the views of the same channel before its last ECO, two hold buffers and a slew repair; the later stages read the signed-off channel's), ``make own-checks`` at commit d94d1e2:
+
+.. code-block:: text
+
+   boundary_timing: FAIL bank: 160 paths, 120 differ by more than 10 ps, largest 23.4 ps at u_channel1/bank_rrow[4] (func SS hold)
+   boundary_timing: FAIL cfg: 160 paths, 30 differ by more than 10 ps, largest -28.1 ps at u_channel0/cfg_wdata[0] (shift SS hold)
+   boundary_timing: FAIL fetch_fill: 160 paths, 70 differ by more than 10 ps, largest -21.1 ps at u_channel3/fill_error (shift SS setup)
+   boundary_timing: FAIL write: 144 paths, 31 differ by more than 10 ps, largest 17.9 ps at u_channel0/wr_valid (shift SS hold)
+
+========== =========================== ============================
+Class      Largest difference, before  Largest difference, after
+========== =========================== ============================
+bank       101.8 ps (func SS setup)    23.4 ps (func SS hold)
+cfg        65.2 ps                     -28.1 ps (shift SS hold)
+fetch_fill 99.7 ps                     -21.1 ps (shift SS setup)
+write      62.1 ps                     17.9 ps (shift SS hold)
+========== =========================== ============================
+
+The largest differences fell to between 18 and 28 ps, and the abstract is now the more pessimistic reading on most setup paths. The 10 ps agreement is not met. The fixed derate margin overstates short paths and understates long ones, and the late-only output arcs stay; a margin taken port by port from the derated and underated slack, and an early view for hold, are the next steps. Flat timing signs off, and it is listed in ``signoff/pending`` as it stands.

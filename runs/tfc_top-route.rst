@@ -132,3 +132,69 @@ The ECO stage that the next top run takes was tried on this routed database in a
    eco: 2696 cells added
 
 The stage buffered 706 outputs because their port buffers were hold cells, which the stage does not take for buffers, so the trial overstates the next run's cell count and its setup cost. The shift misses at the SRAM data inputs stay, since most of them have too little setup slack for a hold cell by the stage's 40 ps rule.
+
+Third routed top
+----------------
+
+Flow of commit d2ece5f with the channel of dc35081: the held-sink tree with upper-metal lines and far and late leaves on lines (``tfc_top-clock-tree.rst``), slew repair at global route with a 20% margin, the channel views written at the top's input slew with the derate kept, and the ECO stage with hold cells. The floorplan, placement, tree and global route read the channel's views from before its last ECO (two hold buffers and a slew repair inside the channel, same LEF); detailed routing, the ECO, the final stage and sign-off read the signed-off channel's.
+
+=========================== ========= ===================================================
+Stage                       Time, s   Result
+=========================== ========= ===================================================
+floorplan, grid, placement  1,342
+clock tree                  813       4,689 hold buffers; setup +27.6 ps (clk_core), +12.4 ps (clk_mem)
+shift stage                 220       17 hold buffers
+global route                1,037     no overflow, 14.57% usage; setup +4.8 ps SS, hold -11.3 ps FF (1 endpoint)
+detailed route              2,251     0 violations
+ECO                         1,963     989 cells, 1,469 changes for hold; 12,294 nets routed again, 0 violations
+final, GDS                  751
+=========================== ========= ===================================================
+
+The ECO's own view before and after its changes:
+
+.. code-block:: text
+
+   eco: before slow       max wns    -16.1 failing 5
+   eco: before fast       min wns    -30.4 failing 209
+   eco: before shift_fast min wns    -40.2 failing 617
+   eco: 3 changes for setup, 1469 for hold
+   eco: after  slow       max wns    -31.8 failing 7
+   eco: after  fast       min wns    -22.3 failing 8
+   eco: after  shift_fast min wns    -14.5 failing 109
+   eco: 12294 nets to route again, 9838 cells beside the new or swapped ones
+
+The neighbours' rip-up made the ECO's detailed route close to a whole route (13,628 violations in its first pass, 0 at the end). Setup fell where hold cells went onto bank address inputs that kept 40 ps: an HB1xp67 there costs up to 100 ps at SS.
+
+.. code-block:: text
+
+     1    8.2   68.0   55.0 1374.9 ^ place5891/Y (BUFx2_ASAP7_75t_R)
+     1    5.3  124.6   98.4 1473.4 ^ eco_hold1217089/Y (HB1xp67_ASAP7_75t_R)
+                93.5    0.6 1474.0 ^ u_strip_buffer.u_bank4.u_ram/addr_in[0] (fakeram_256x128)
+
+Commit d94d1e2 takes such a cell out again and tries a BUFx2 in its place; it has not been run.
+
+Sign-off, whole run (``signoff run signoff/tfc_top.toml -j 11 --record``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2621 s
+           fail slew/func/SS: 4 pins over; worst _23407_/C1 0.3691 ns (at most 0.32), hold16914/A 0.3684 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 2622 s
+           fail setup/func/SS: -0.040158 ns (at least 0), u_read_scoreboard.r_id[0]_reg/QN to u_strip_buffer.u_bank4.u_ram/addr_in[0]; 8 of 13731 endpoints miss
+           fail hold/func/FF: -0.011148 ns (at least 0), u_write_arbiter.pair01_beat[90]_reg/QN to u_write_arbiter.u_stage01.skid_beat[94]_reg/SI; 4 of 13728 endpoints miss
+           fail hold/shift/FF: -0.011148 ns (at least 0), ...; 16 of 13726 endpoints miss
+
+================================ ============================== ==============================
+Figure                           Second routed top              Third routed top
+================================ ============================== ==============================
+setup, SS (sign-off)             +22.9 ps                       -40.2 ps, 8 endpoints
+hold, func FF (sign-off)         -26.4 ps, 798 endpoints        -11.1 ps, 4 endpoints
+hold, shift FF (sign-off)        -62.0 ps, 1,447 endpoints      -11.1 ps, 16 endpoints
+slew over 320 ps at SS           17 pins, 364.8 ps              4 pins, 369.1 ps
+clk_core insertion, skew, SS     617.1, 113.5 ps                589.0, 80.8 ps
+clk_mem skew SS                  94.5 ps                        106.3 ps
+crossing skew SS                 93 to 104 ps                   53 to 114 ps
+clk_mem_out, clk_reg_out advance -423, 1 ps                     133.4, 175.1 ps (SS); 61.1, 92.8 ps (FF)
+================================ ============================== ==============================
+
+The clock figures are the flat clock report's (``make own-checks``). Flat timing read hold -105.4 ps at SS and -68.4 ps at FF inside the channels, on clk_core to clk_mem paths: the top brings clk_mem to each channel pin 69 ps after clk_core at SS, since it pads the pins so that the channel's registers meet the leaf targets, while the channel is closed with both pins arriving together and its own clk_mem tree 39 ps shorter. Balancing the channel's two trees to one insertion and giving the channels' clk_core and clk_mem pins one target (no lag) is the next change; it rebuilds the channel from its tree and the top from its floorplan.
