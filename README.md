@@ -12,13 +12,18 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off**: SIGNOFF PASS, 28 checks, on the flow of commit dc35081 (whole run of `signoff run signoff/tfc_channel.toml`, 25 minutes on 5 cores, record in `runs/tfc_channel-signoff.rst`). Setup is +5.4 ps (func SS), hold +0.3 ps (shift FF), the static drop 0.36% on VDD and 0.35% on VSS against the channel's 0.5% share, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. Its outline is the one fixed at RTL freeze, 90.72 × 56.70 µm.
 
-**`tfc_top` is not signed off.** Its third run (clock tree on M6 and M7 lines with far and late leaves on lines of their own, channel views written at the top's input slew with the derate kept, ECO with hold cells) was being routed when this README was written, against the signed-off channel's views. The top figures in the table below are still from the second routed top (flow of 8cf1637) and its whole run, which failed hold at every corner, slew on 17 pins, the clk_core port buffer, the forwarded-clock drivers, levels and record. Every known miss is listed in `signoff/pending`.
+**`tfc_top` is not signed off.** The figures below come from its third routed run (flow of d2ece5f, with the signed-off channel; whole run of `signoff run signoff/tfc_top.toml -j 11 --record`, record in `runs/tfc_top-route.rst`). DRC, LVS, equivalence, bench, coverage, mutants, gate-level simulation, crossings, placement, grid and power pass. It misses:
 
-- The top's floorplan, placement and global route of the third run read the channel's views from before its last ECO (two hold buffers and a slew repair inside the channel, same LEF). The later stages and sign-off read the signed-off channel's views, so `make` builds the top again from its floorplan.
-- The boundary comparison (`make check-boundary`, `runs/abstract-boundary.rst`) found the channel's views up to 102 ps optimistic against flat timing, from the input slew, the derate and ideal clock pins. The views are written with those since d2ece5f; the comparison has not been run on the third top yet.
-- The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification).
-- `make handoff` builds the hand-off views and was tried on the second routed top. Release 1.0 has not been made: no clean `make signoff RELEASE=1` has been run.
-- CI (`.ci/run`) passed in a clean clone of 6036cad in 14 minutes.
+- setup at SS by 40.2 ps at 8 bank address inputs, where the ECO put hold cells of about 100 ps. Commit d94d1e2 takes such a cell out again where setup falls short; it has not been run.
+- hold by up to 11.1 ps at FF on 4 endpoints (func) and 16 (shift), down from 798 and 1,447 on the second routed top.
+- slew on 4 pins at SS (369.1 ps against 320).
+- the own checks' flat timing: the channels' clk_core to clk_mem paths miss hold by up to 105 ps, because the top brings each channel's clk_mem pin 69 ps after its clk_core pin while the channel is closed with both together. The fix (one insertion for both trees in the channel, one target for both pins at the top) rebuilds the channel from its tree and the top from its floorplan, and has not been made.
+- crossing skew between clk_core and clk_mem (113.5 ps at SS), clk_mem's skew (106.3 ps), clk_core's skew at FF (104.3 ps) and the clk_mem_out advance (133.4 ps at SS, 61.1 ps at FF).
+- the boundary comparison of flat and abstract timing: differences up to 28 ps against 10 ps (102 ps before the views were fixed).
+
+Every miss is listed in `signoff/pending` with its figure. The top's floorplan, placement and global route read the channel's views from before its last ECO (two hold buffers and a slew repair inside the channel, same LEF). Later stages and sign-off read the signed-off channel's, so `make` builds the top again from its floorplan.
+
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). `make handoff` built all 30 hand-off views from the third top and the signed-off channel. Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and the top is not signed off. CI (`.ci/run`) passed in a clean clone of 6036cad in 14 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
 
@@ -26,26 +31,27 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 |---|---|---|---|
 | Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, both whole runs |
 | Read latency covered | 500 ns | 500 ns | bench `+test=workload`, both whole runs |
-| Bench, coverage, mutants, gate simulation (top) | all pass | pass | whole top run |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, dc35081 and d2ece5f |
 | Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, 8c57a73 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
-| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, channel of 0c243c0 |
-| Channel utilization growth to routing | within the outline | 62.3% to 74.8% (+20.0% cell area) | `make own-checks` |
-| Top outline | 2:1 | 420.9 × 210.3 µm | floorplan |
-| SLVT share | ≤ 28% | 6.5% channel, 6.8% top, 6.6% flat | `make own-checks` |
+| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, dc35081 |
+| Channel utilization growth to routing | within the outline | 62.3% to 74.2% (+19.1% cell area) | `make own-checks`, dc35081 |
+| Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
+| SLVT share | ≤ 28% | 11.9% channel, 6.4% top, 10.3% flat | `make own-checks`, d2ece5f |
 | Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +5.4 ps, hold +0.3 ps (shift FF) | channel whole run, dc35081 |
-| Channel DRC, LVS, equivalence, routing, gate simulation | pass | pass | channel whole run, dc35081 |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top 2.12% on VDD without the channels' power (second routed top) | whole runs |
-| Top setup at SS, TT, FF | ≥ 0 | +22.9, +168.3, +244.3 ps | whole top run |
-| Top hold, func and shift | ≥ 0 | func FF -26.4 ps (798 endpoints), shift FF -62.0 ps (1,447 endpoints) | whole top run |
-| Flat timing across the hierarchy | met | setup -22.4 ps, hold -86.9 ps at func SS (2,451 endpoints); shift SS met | `make own-checks` |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 617.1, 676.2, 608.5 ps | `make own-checks` |
-| Skew within a domain at SS | ≤ 100 ps | 113.5 clk_core, 94.5 clk_mem, 2.0 clk_reg | `make own-checks` |
-| Crossing skew | ≤ 80 ps | 93 to 104 ps at SS, at most 64 ps at FF | `build/reports/crossing_skew_*.txt` |
-| Forwarded clock advance | 200 ps at SS, 100 ps at FF | not met: clk_mem_out -423 ps, clk_reg_out 1 ps at SS (second driver on each port) | `make own-checks` |
-| Top DRC, LVS | pass | pass | whole top run |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, dc35081 |
+| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top not yet read on the third top, whose IR check was still running | whole runs |
+| Top setup at SS, TT, FF | ≥ 0 | -40.2 ps at SS (8 endpoints) | top whole run, d2ece5f |
+| Top hold, func and shift | ≥ 0 | -11.1 ps at FF (4 func, 16 shift endpoints) | top whole run, d2ece5f |
+| Flat timing across the hierarchy | met | setup -40.2 ps, hold -105.4 ps at func SS (1,912 endpoints); hold -68.4 ps at func FF | `make own-checks`, d2ece5f |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 589.0, 671.7, 575.1 ps | `make own-checks`, d2ece5f |
+| Skew within a domain | ≤ 100 ps | SS: 80.8 clk_core, 106.3 clk_mem, 5.5 clk_reg; FF: 104.3, 95.0, 3.2 | `make own-checks`, d2ece5f |
+| Crossing skew | ≤ 80 ps at SS and FF | 53 to 114 ps at SS, 29 to 83 ps at FF | `build/reports/crossing_skew_*.txt`, d2ece5f |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.4, 61.1 ps; clk_reg_out 175.1, 92.8 ps | `make own-checks`, d2ece5f |
+| Scan shift through all 20 chains | pass | pass | `make own-checks`, d2ece5f |
+| Top DRC, LVS | pass | pass | top whole run, d2ece5f |
 
-Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/`.
+Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Building and testing
 
