@@ -43,27 +43,27 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
      - The channels' ``wr_*`` pins sit at the same offset in every copy. With the first arbiter stages at the boundaries between channels 0 and 1 and between 2 and 3, a channel's bus and a stage's output run side by side for 90 µm. A 35 µm band then has 1,276 M4 and M6 tracks for 1,240 beat wires and up to 512 read wires.
      - serious
      - The first stages stand over the ``wr_*`` pins of channels 1 and 2 and the last between them, the band is 50 µm, and the read buses are counted in its budget (1,169 of 1,822 tracks, plan, Band budget).
-     - the top's global-route congestion report, with no overflow
+     - the top's global-route congestion report, with no overflow; closed by the third routed top (d2ece5f), no overflow at 14.57% usage
    * - R7
      - A divider flop costs 96 to 115 ps at SS. Matching clk_core to it and adding 300 ps of trunk and 250 ps in the channel gives at least 646 ps against 595 ps, and a ÷4 cascaded from clk_mem adds another flop to clk_reg.
      - serious
      - The ÷4 is clocked from clk_core, and clk_core is delayed only as far as the 80 ps crossing limit needs, which leaves about 460 ps below the clock cluster.
-     - the clock report's insertion delay and crossing skew at SS and FF, read flat
+     - the clock report's insertion delay and crossing skew at SS and FF, read flat; on the third routed top (d2ece5f) clk_core's insertion is 589.0 ps at SS, and crossing skew stays open at 113.5 ps
    * - R8
      - A trunk that reaches the channels' clock pins, the banks and the top's flops at equal delay leaves the channels' flops 250 ps behind, through the channel's tree, against a 100 ps skew limit. About 50 inputs of each channel from the top then need hold padding at FF.
      - serious
      - Top flops, SRAM clock pins and channel flops share one leaf target, and each channel's clock pins are reached earlier by its own insertion delay.
-     - the clock report's skew read flat, flat hold timing at FF
+     - the clock report's skew read flat, flat hold timing at FF; on the third routed top (d2ece5f) clk_core's skew is 80.8 ps at SS and 104.3 ps at FF, and flat hold at FF stays open
    * - R9
      - One SRAM at 5 mW over 16.7 × 84 µm is 3.6 W/mm². Scaled from a grid at 1.6 W/mm², the SRAM row drops 2.2 to 2.9%, above a top share of 2%, while a channel's own drop is about 0.2%.
      - moderate
      - The 3% limit is shared as 2.5% for the top and 0.5% for the channel, with denser straps over the SRAM row and the top fed at a 40 µm pitch on M9.
-     - signoff's ir check at both levels
+     - signoff's ir check at both levels; the channel's closed at 0.36% by its signed-off run (dc35081)
    * - R10
      - The scan swap grows each of about 2,000 flops from 0.292 to 0.365 µm². An outline sized from the synthesized area then starts placement at 65 to 68% and reaches 70 to 84% by routing.
      - moderate
      - The 62% counts the scan-swapped netlist, giving about 58 × 93 µm, which is derived again from the first scan-swapped netlist before RTL freeze.
-     - the CI floorplan check (``make check-floorplan``), which reads utilization at the start of placement
+     - the CI floorplan check (``make check-floorplan``), which reads utilization at the start of placement; closed by the signed-off channel (dc35081), whose fixed outline starts at 62.3% and routes at 74.2%
    * - R11
      - The fill notice carries no error, so an RRESP error cannot reach the channel whose data it was.
      - minor
@@ -93,7 +93,7 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
      - The arrival of ``clk_mem_out`` at its port was not tied to the clock at the AXI registers, so the bridge could be clocked early or late by the whole difference, and the 1.0 ns budgets would not hold on its side. ``clk_reg_out`` had the same gap.
      - moderate
      - The plan states an advance of each forwarded clock over the mean clock arrival at its interface's registers, with a window at SS and FF (plan, Forwarded clocks). The integration notes give the bridge and fabric clock delay that aligns both sides. The top's tree drives each forwarded port on a line padded to the advance.
-     - the clock report's forwarded-clock advances at SS and FF; open, since on the first routed top each forwarded port also kept its old port buffer on the tree as a second driver, and the report read -423 ps and 1 ps at SS
+     - the clock report's forwarded-clock advances at SS and FF; on the third routed top (d2ece5f) each port has one driver, ``clk_reg_out`` is within its window (175.1 ps at SS, 92.8 ps at FF) and ``clk_mem_out`` stays open (133.4 ps and 61.1 ps)
 
 Clock tree review
 -----------------
