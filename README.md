@@ -12,7 +12,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off**: SIGNOFF PASS, 28 checks, on the flow of commit dc35081 (whole run of `signoff run signoff/tfc_channel.toml`, 25 minutes on 5 cores, record in `runs/tfc_channel-signoff.rst`). Setup is +5.4 ps (func SS), hold +0.3 ps (shift FF), the static drop 0.36% on VDD and 0.35% on VSS against the channel's 0.5% share, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. Its outline is the one fixed at RTL freeze, 90.72 × 56.70 µm.
 
-**`tfc_top` is not signed off.** The figures below come from its third routed run (flow of d2ece5f, with the signed-off channel; whole run of `signoff run signoff/tfc_top.toml -j 11 --record`, record in `runs/tfc_top-route.rst`). DRC, LVS, equivalence, bench, coverage, mutants, gate-level simulation, crossings, placement, grid and power pass. It misses:
+**`tfc_top` is not signed off.** The figures below come from its third routed run (flow of d2ece5f, with the signed-off channel; whole run of `signoff run signoff/tfc_top.toml -j 11 --record`, record in `runs/tfc_top-route.rst`). The run gave SIGNOFF FAIL with 27 checks passed and two failed (slack, electrical). DRC, LVS, equivalence, bench, coverage, mutants, gate-level simulation, crossings, structure, clocks, routing, placement, grid, power, goals and levels (the channel's PASS on the GDS that the top holds) pass, and IR passes at 2.20% on VDD with the channels' power counted. It misses:
 
 - setup at SS by 40.2 ps at 8 bank address inputs, where the ECO put hold cells of about 100 ps. Commit d94d1e2 takes such a cell out again where setup falls short; it has not been run.
 - hold by up to 11.1 ps at FF on 4 endpoints (func) and 16 (shift), down from 798 and 1,447 on the second routed top.
@@ -40,7 +40,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | SLVT share | ≤ 28% | 11.9% channel, 6.4% top, 10.3% flat | `make own-checks`, d2ece5f |
 | Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +5.4 ps, hold +0.3 ps (shift FF) | channel whole run, dc35081 |
 | Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, dc35081 |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top not yet read on the third top, whose IR check was still running | whole runs |
+| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top 2.20% VDD, 2.03% VSS with the four channels' power (d2ece5f) | whole runs |
 | Top setup at SS, TT, FF | ≥ 0 | -40.2 ps at SS (8 endpoints) | top whole run, d2ece5f |
 | Top hold, func and shift | ≥ 0 | -11.1 ps at FF (4 func, 16 shift endpoints) | top whole run, d2ece5f |
 | Flat timing across the hierarchy | met | setup -40.2 ps, hold -105.4 ps at func SS (1,912 endpoints); hold -68.4 ps at func FF | `make own-checks`, d2ece5f |
