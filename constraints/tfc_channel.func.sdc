@@ -10,6 +10,12 @@ create_clock -name clk_mem -period 2000 [get_ports clk_mem]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The top brings clk_mem to the pins up to about 70 ps after clk_core at SS (its divider
+# and the crossing budget), and the two clocks share no path below its clock port, so its
+# derate on some 300 ps of line to each pin is never removed. Hold from clk_core to clk_mem
+# therefore keeps 85 ps, the top's share at FF with some margin.
+set_clock_uncertainty -hold 85 -from [get_clocks clk_core] -to [get_clocks clk_mem]
+
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -110,7 +110,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.odb.stamp
 	  flow/scripts/shift_hold.tcl)
 
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/6_1_global_route.odb,$$($(1)_ROUTE_INPUTS) $$($(1)_DIR)/5_cts.odb \
-  $$($(1)_SHIFT_SDC) flow/scripts/global_route.tcl))
+  $$($(1)_SHIFT_SDC) flow/scripts/global_route.tcl flow/scripts/repair_design.tcl))
 $$($(1)_DIR)/6_1_global_route.odb: $$($(1)_DIR)/6_1_global_route.odb.stamp
 	$$(call run_stage,$$@,global_route,$$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) $$(OPENROAD_RUN) \
 	  flow/scripts/global_route.tcl)
@@ -125,7 +125,7 @@ $$($(1)_DIR)/6_2_route.odb: $$($(1)_DIR)/6_2_route.odb.stamp
 ifeq ($($(1)_ECO),1)
 $(1)_ROUTED := $$($(1)_DIR)/6_3_eco.odb
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/6_3_eco.odb,$$($(1)_ROUTE_INPUTS) $$($(1)_DIR)/6_2_route.odb \
-  flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl))
+  flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/repair_design.tcl))
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/6_3_eco.odb.stamp
 	$$(call run_stage,$$@,eco,{ $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) ECO_STEP=parasitics $$(OPENROAD_RUN) \
 	  flow/scripts/eco.tcl && $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) $$(OPENROAD_RUN) flow/scripts/eco.tcl; })

@@ -38,6 +38,7 @@ foreach scene [sta::scenes] {
 }
 set ::clock_tree_built 1
 source flow/scripts/timing.tcl
+source flow/scripts/repair_design.tcl
 if {$shift_modes} {
   read_mode shift $::env(SHIFT_SDC_FILE)
 }
@@ -222,7 +223,7 @@ puts "eco: $outputs output buffers added"
 
 # slew and capacitance on extracted parasitics
 if {[llength $eco_design_repair_options]} {
-  repair_design {*}$eco_design_repair_options
+  repair_design_without_hold_cells $eco_design_repair_options
 }
 
 set hold_buffers 0

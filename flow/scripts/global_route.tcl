@@ -8,6 +8,7 @@ source flow/settings/$design/route.tcl
 read_db $out/5_cts.odb
 set ::clock_tree_built 1
 source flow/scripts/timing.tcl
+source flow/scripts/repair_design.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -28,7 +29,7 @@ if {$both_modes} {
 estimate_parasitics -global_routing
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design {*}$design_repair_options
+repair_design_without_hold_cells $design_repair_options
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp {*}$setup_repair_options
 set hold_options $hold_repair_options

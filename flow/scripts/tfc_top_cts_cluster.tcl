@@ -77,6 +77,27 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
+# faster cluster cells
+# The divider flop, the inverter behind it and the root mux set how far the divided clocks
+# lag clk_core at every leaf, and every crossing pays for that lag, so they take the
+# settings' faster masters.
+set swapped 0
+foreach inst $cluster {
+  set name [[$inst getMaster] getName]
+  foreach {pattern replacement} $cluster_masters {
+    if {[string match $pattern $name]} {
+      set master [[ord::get_db] findMaster $replacement]
+      if {$master eq "NULL"} {
+        error "cts: no master $replacement for the clock cluster"
+      }
+      $inst swapMaster $master
+      incr swapped
+      break
+    }
+  }
+}
+puts "cts: $swapped cluster cells given faster masters"
+
 if {[llength $cluster]} {
   set entry [[lindex [[$block findBTerm $clock_entry_port] getBPins] 0] getBBox]
   set core [$block getCoreArea]

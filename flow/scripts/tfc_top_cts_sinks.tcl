@@ -78,7 +78,9 @@ proc new_net {name} {
   return $net
 }
 
-# buffers every line_step_um along an L-shaped path, the last one at the load
+# buffers every line_step_um along an L-shaped path, the first one beside the source
+# Each long segment then has a driver of its own, and the cluster's nets stay short. Fed
+# from their far ends, they took up to 70 ps more at SS once routed than estimated.
 proc buffer_line {source_net load name} {
   lassign [[$source_net getFirstOutput] getAvgXY] found x0 y0
   lassign [$load getAvgXY] found x1 y1
@@ -88,7 +90,7 @@ proc buffer_line {source_net load name} {
   set length [expr {$across + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $::line_step_um)))}]
   set net $source_net
-  for {set i 1} {$i <= $count} {incr i} {
+  for {set i 0} {$i < $count} {incr i} {
     set along [expr {$length * $i / $count}]
     if {$along <= $across} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
@@ -97,9 +99,9 @@ proc buffer_line {source_net load name} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
     }
-    set buffer [new_buffer $::line_buffer ${name}_line$i $x $y]
+    set buffer [new_buffer $::line_buffer ${name}_line[expr {$i + 1}] $x $y]
     [$buffer findITerm A] connect $net
-    set net [new_net ${name}_line${i}_net]
+    set net [new_net ${name}_line[expr {$i + 1}]_net]
     [$buffer findITerm Y] connect $net
   }
   $load connect $net

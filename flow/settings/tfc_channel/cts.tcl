@@ -17,7 +17,18 @@ set hold_margin_ps 5
 set setup_margin_ps 20
 set shift_hold_margin_ps 5
 set setup_repair_options {}
-set hold_repair_options {}
+set hold_repair_options {-max_buffer_percent 30}
+
+# hold cells
+# Crossings from clk_core to clk_mem keep the top's share of skew as hold margin, up to
+# 85 ps at FF, which takes about eight BUFx2 and two of the kit's hold cells. The platform
+# bars every xp cell, and the channel frees the hold cells as the top does.
+# Stages that read these settings before the libraries find no list yet.
+if {[info exists dont_use_cells]} {
+  set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
+  lappend dont_use_cells *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+    AOI31xp67_* INVxp67_* NAND2xp67_* NOR2xp67_* OAI31xp67_*
+}
 
 # the channel has no clock structure of its own beyond the tree
 set cts_prepare {}

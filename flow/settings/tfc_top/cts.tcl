@@ -49,6 +49,11 @@ set clock_cluster {
 set clock_cluster_ports {}
 set clock_cluster_size_um 6.0
 set cluster_buffer BUFx12_ASAP7_75t_L
+set cluster_masters {
+  DFFHQNx1_ASAP7_75t_* DFFHQNx3_ASAP7_75t_SL
+  INVx1_ASAP7_75t_* INVx2_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_* AO22x2_ASAP7_75t_SL
+}
 
 # held sinks
 set clock_roots {
