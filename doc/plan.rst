@@ -229,11 +229,11 @@ Clock tree
 
 clk_core enters at the west edge. The dividers and the test clock muxes sit in one placed cluster near the entry, where the forwarded clocks are tapped too. Each divided clock comes from one divider flop clocked by clk_core, and the ÷4 is not cascaded from clk_mem. Top flops, SRAM clock pins and channel flops share one leaf target. The top's tree reaches each channel's clock pins earlier by that channel's insertion delay, read from its abstract. The SRAM clock pins are balanced with the registers, not on a macro tree.
 
-The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 every 100 µm. The tree's inner nets and the lines are routed on M6 and M7, whose resistance is 12 Ω/µm against 19 on M5, so that a line's delay lies mostly in its buffers and follows the register trees from SS to FF. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion) and its gated branches' reach (line plus the gate and its subtree). A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
+The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 beside the cluster and then every 100 µm, so that the cluster's nets stay short and each long segment has a driver of its own. The tree's inner nets and the lines are routed on M6 and M7, whose resistance is 12 Ω/µm against 19 on M5, so that a line's delay lies mostly in its buffers and follows the register trees from SS to FF. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion), its gated branches' reach (line plus the gate and its subtree) and its forwarded port's line plus the advance, since padding cannot make a line faster. A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
 
 On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 40 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
 
-The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
+The divider flops, the inverter behind the clk_mem divider and the three root muxes are SLVT cells (the flops of drive 3), because every divided clock's lag behind clk_core starts there. The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -259,6 +259,8 @@ Crossings
 
 Because the divided clocks arrive later, a core-to-mem or core-to-reg crossing needs a minimum path delay at FF equal to the skew plus the 10 ps hold uncertainty, beyond the flops' clock-to-output and hold times. Padding inserted for it at FF costs about twice as much at SS, out of the 970 ps that a single-cycle path has. A mem-to-core crossing loses the skew from its setup time at SS.
 
+Inside a channel the crossings are closed in the channel alone, which sees its two clock pins rise together. The top clocks clk_mem's pin later by the root offset, and the two clocks share no path below the ``clk_core`` port, so the derate on the top's lines to both pins is never removed by reconvergence. Flat timing of the third routed top read every core-to-mem hold path of a channel worse than the channel alone by one amount, 115 to 182 ps at SS and 65 to 99 ps at FF, channel 0 the most. The channel's functional constraints therefore keep 85 ps of hold uncertainty from clk_core to clk_mem, which is about the top's share at FF. Padding inserted at FF for it gives about twice as much at SS, where the share is larger too. The hold cells (HB1xp67 to HB4xp67) are freed in the channel as in the top, since 85 ps takes about eight BUFx2 at FF.
+
 ========================= ============================ ====================== ========================
 Crossing skew             Core to mem, hold need at FF The same padding at SS Mem to core, setup at SS
 ========================= ============================ ====================== ========================
@@ -278,7 +280,7 @@ Port            Registers              Advance at SS                Advance at F
 ``clk_reg_out`` register port          200 ps, window 100 to 300 ps 100 ps, window 50 to 150 ps
 =============== ====================== ============================ ===========================
 
-The clk_mem_out window takes half of the 80 ps crossing limit, and the other half is left to the bridge's tolerance. The register port has 2.4 ns of its 4 ns period outside the block, so its window is wider. The advances are design values and so estimates. They are measured at SS and FF after clock tree synthesis by the project's clock report, together with insertion and skew, and stay open until the clock tree exists.
+The clk_mem_out window takes half of the 80 ps crossing limit, and the other half is left to the bridge's tolerance. The tree aims clk_mem_out at 170 ps, low in its window, because its line of about 300 µm to the north edge, with the advance added, sets clk_mem's floor. The register port has 2.4 ns of its 4 ns period outside the block, so its window is wider. The advances are design values and so estimates. They are measured at SS and FF after clock tree synthesis by the project's clock report, together with insertion and skew, and stay open until the clock tree exists.
 
 Power
 -----

@@ -226,7 +226,8 @@ foreach held $held_sinks {
 
 # leaf targets
 # A divided clock takes clk_core's target, or its own floor where that is later, and lags
-# clk_core by divided_lag_ps at most, which the crossing budget allows.
+# clk_core by divided_lag_ps at most, which the crossing budget allows. A forwarded port's
+# line counts to the floor with its advance, since padding cannot make a line faster.
 set floors [dict create]
 dict for {key mean} $means {
   lassign $key clock gate
@@ -237,7 +238,7 @@ dict for {key mean} $means {
 }
 foreach held $held_sinks {
   lassign $held inst_name pin_name clock kind
-  if {$kind in {block gate}} {
+  if {$kind in {block gate} || [string match port:* $kind]} {
     set reach [expr {[pin_arrival $inst_name $pin_name] + [dict get $offsets $inst_name/$pin_name]}]
     dict set floors $clock [expr {max($reach, [expr {[dict exists $floors $clock] ? [dict get $floors $clock] : 0.0}])}]
   }

@@ -66,8 +66,9 @@ set gate_master_pattern ICG*
 set forwarded_clocks {clk_mem_out clk_mem clk_reg_out clk_reg}
 
 # lines and padding
-# The plan's forwarded-clock advance is 200 ps at SS, and the divided clocks lag clk_core by
-# no more than 30 ps of the crossing budget.
+# The divided clocks lag clk_core by no more than 30 ps of the crossing budget. clk_mem_out
+# is aimed low in its window of 160 to 240 ps at SS, because its line to the north edge
+# sets clk_mem's floor with the advance added.
 set line_scene slow
 set line_buffer BUFx12_ASAP7_75t_L
 set line_step_um 100
@@ -77,7 +78,7 @@ set pad_tolerance_ps 8.0
 set pad_rounds 4
 set divided_clocks {clk_mem clk_reg}
 set divided_lag_ps 30.0
-set forwarded_advance_ps {clk_mem_out 200.0 clk_reg_out 200.0}
+set forwarded_advance_ps {clk_mem_out 170.0 clk_reg_out 200.0}
 # The banks are clocked 20 ps ahead of the target at SS. Their write inputs need 50 ps of
 # hold, and the one-cycle read from the banks into the channels gains as much as the
 # writes, which cross from clk_mem with most of a cycle to spare, give up.
