@@ -98,7 +98,7 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
 Clock tree review
 -----------------
 
-The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6.
+The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6. The clock structure was changed again after the third routed top (the first buffer of each line beside the cluster, SLVT divider flops, inverters and root muxes, each forwarded port's line counted to its clock's floor, and 85 ps of hold uncertainty from clk_core to clk_mem in the channel). The changed plan was reviewed against the requirements alone, which gave U1 to U8.
 
 .. list-table::
    :header-rows: 1
@@ -139,5 +139,45 @@ The clock structure was changed after the second routed top (held sinks on lines
      - moderate
      - The insertion table's 70 ps delay on the clk_core branch is not built. Shift is repaired for hold together with func after the tree, at global route and in the ECO stage, and signed off in shift at SS, TT and FF.
      - signoff's hold in shift at SS, TT and FF
+   * - U1
+     - The 85 ps hold uncertainty from clk_core to clk_mem replaces the 10 ps of each clock, so it covers 75 ps of the top's share. The third routed top gave channel 0 a share of 99 ps at FF, so a path that the channel closes with little slack fails flat by up to 24 ps. At SS the share was up to 182 ps, which only padding made at FF and doubled at SS covers.
+     - serious
+     - The changed top tree lowers the shares, since the lines no longer hang a long first segment on the cluster and the divided clocks start earlier (pin offsets of 72 to 109 ps at SS on the trial global route, against 78 to 133 ps). One constraints file cannot give a value for each corner. Flat hold of each channel at SS and FF decides.
+     - flat timing (``make check-flat-timing``) of the fourth routed top
+   * - U2
+     - Flat setup from clk_mem to clk_core inside a channel loses the same share, since clk_mem launches late and clk_core captures early.
+     - moderate
+     - No setup uncertainty is added. The channel closes these paths against 970 ps. Flat timing of the third top left 13.6 ps on the worst of them at SS (channel 3, into ``u_bank_reader.word_data[90]_reg/SI``) and 76 to 121 ps in the other channels, so a larger share on the fourth top can fail it.
+     - flat timing at SS of the fourth routed top
+   * - U3
+     - The clock pair also matches port paths, such as the scan inputs that the functional mode times against clk_core and that reach the clk_mem chains. Their hold cells sit on port nets, on paths that scan_en holds off.
+     - minor
+     - Kept. Only the heads of the clk_mem chains are affected, and shift is timed at the scan ports as before.
+     - the channel's sign-off in func and shift
+   * - U4
+     - The padding is paid in every channel inside a fixed outline, and each pad costs about twice its FF delay out of the core-to-mem setup at SS.
+     - moderate
+     - The hold cells are freed in the channel, which takes two cells where eight BUFx2 were needed. Utilization, hold cells and setup are read from the routed channel.
+     - the channel's fourth run and its sign-off (utilization, setup)
+   * - U5
+     - The channel's pins could rise together instead: balancing the channel's clk_mem insertion to its clk_core insertion removes 39 ps, and one target for both clocks removes the root offset, leaving the derate on unshared lines.
+     - moderate
+     - Not built in this round. It needs the channel and the top rebuilt again and clk_core's target near 536 ps at SS, close to the 595 ps limit once routed. It is the next step if U1 leaves flat hold open.
+     - open
+   * - U6
+     - The insertion table gives clk_core and clk_mem the same 93 ps through port buffer, clock mux and cluster buffer, while the text says the two clocks share no path below the port.
+     - minor
+     - clk_mem leaves clk_core's path at the port buffer, where the divider flop takes its clock. The table now says so.
+     - plan, Insertion and skew
+   * - U7
+     - A forwarded port was no term of its clock's floor. The trial tree stage left clk_mem_out's line 31 ps slower than the target less its 200 ps advance, and padding cannot make a line faster.
+     - moderate
+     - The port's line with its advance counts to the floor, and clk_mem_out is aimed at 170 ps, inside its window of 160 to 240 ps at SS.
+     - the clock report's forwarded-clock advance at SS and FF
+   * - U8
+     - The first line buffer beside the cluster and the SLVT cluster cells are sound. The root nets then drive one buffer input per held pin at one spot, the x3 divider flops are wider than the x1, and SLVT cells speed up less than LVT from SS to FF, so the divided clocks lag a few ps more at FF.
+     - minor
+     - Legal placement, slew at the root nets and the crossing skew at FF are read after routing.
+     - signoff's placement and slew checks, the clock report at FF
 
 Checks that came out consistent in the first review: the bank schedule is free of conflicts in every core cycle, the ID loop (AR handshake to the next handshake with the same ID) is exactly 256 clk_mem cycles at 500 ns, so the loop may not grow, a slot is held about 390 of 512 cycles, and the SRAM read path fits (about 240 ps SRAM, 80 ps select and 250 ps wire, in a 700 ps input budget).

@@ -233,7 +233,7 @@ The top's tree is built in three steps. The channel and SRAM clock pins, the clo
 
 On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 40 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
 
-The divider flops, the inverter behind the clk_mem divider and the three root muxes are SLVT cells (the flops of drive 3), because every divided clock's lag behind clk_core starts there. The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
+The divider flops, the inverters behind them and the three root muxes are SLVT cells (the flops of drive 3), because every divided clock's lag behind clk_core starts there. The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -251,6 +251,8 @@ channel 3's reach                           517      559
 leaf target                                 529      559     tree stage
 limit                                       595      714     requirement
 =========================================== ======== ======= ================
+
+The first row is a sum of the same kinds of stage, not a shared path. clk_mem leaves clk_core's path at the port buffer, where the divider flop takes its clock, so the two clocks share only the port and its buffer, and the derate on the rest is never removed between them.
 
 clk_reg has no channel or gate of its own and takes clk_core's target. Within a domain the skew limit of 100 ps is shared as 50 ps in the top's tree, channel pins included at their tapped arrival, and 50 ps inside a channel. Between the two flops of a crossing the limit of 80 ps is shared as the root offset of up to 30 ps and 50 ps of local mismatch.
 

@@ -20,9 +20,10 @@ set eco_hold_margin_ps 3
 set eco_hold_buffer ""
 set eco_hold_buffer_setup_ps 40
 
-# Sign-off read these inputs into registers behind clock gates 0.8 ps short of hold to
-# 1.9 ps over in shift at FF, where the flow's own shift view is too pessimistic to judge
-# them. Each gets a buffer ahead of its pin.
+# Sign-off read the first six inputs, into registers behind clock gates, 0.8 ps short of
+# hold to 1.9 ps over in shift at FF, where the flow's own shift view is too pessimistic to
+# judge them. The ECO read the two write-queue inputs 3.8 and 0.6 ps short in func at FF
+# with no swap left. Each gets a buffer ahead of its pin.
 set eco_hold_pins {
   u_ctrl.height[10]_reg/D
   u_ctrl.width[8]_reg/D
@@ -30,6 +31,8 @@ set eco_hold_pins {
   destination2[26]_reg/D
   u_ctrl.source_low[16]_reg/D
   u_ctrl.source_low[19]_reg/D
+  u_write_queue.g_group[3].spare_store[464]_reg/D
+  u_write_queue.g_group[0].spare_store[70]_reg/D
 }
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
