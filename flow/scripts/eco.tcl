@@ -195,13 +195,16 @@ proc mend {check scenes margin order other other_scenes other_margin} {
 
 # output buffers
 # buffer_ports leaves out ports that case analysis holds in the main mode, such as the
-# scan outputs behind their test_mode gate, which switch in shift. Each output whose
-# driver is not a buffer gets one, and is placed and routed again below.
+# scan outputs behind their test_mode gate, which switch in shift, and takes a hold cell
+# where a level frees them, which is too weak to drive a port. A hold cell becomes the
+# buffer of its own width, and any other output whose driver is not a buffer gets one.
 set known [dict create]
 foreach inst [$block getInsts] {
   dict set known [$inst getName] 1
 }
+set swapped [dict create]
 set outputs 0
+set port_swaps 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -211,15 +214,35 @@ foreach bterm [$block getBTerms] {
     if {![$iterm isOutputSignal]} continue
     set iterm
   }]
-  if {[llength $drivers] != 1 || [string match BUFx* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+  if {[llength $drivers] != 1} {
     continue
+  }
+  set driver [[lindex $drivers 0] getInst]
+  set master [$driver getMaster]
+  if {[string match BUFx* [$master getName]]} {
+    continue
+  }
+  if {[regexp {^HB\dxp67_(ASAP7_75t_\w+)$} [$master getName] -> flavor]} {
+    set twin ""
+    foreach size {2 3 4} {
+      set candidate [[ord::get_db] findMaster BUFx${size}_$flavor]
+      if {$candidate ne "NULL" && [$candidate getWidth] == [$master getWidth]} {
+        set twin $candidate
+      }
+    }
+    if {$twin ne ""} {
+      $driver swapMaster $twin
+      dict set swapped [$driver getName] 1
+      incr port_swaps
+      continue
+    }
   }
   set name output_[regsub -all {[][]} [$bterm getName] _]
   insert_buffer -buffer_cell [lindex $min_buffer 0] -net [$net getName] -buffer_name ${name}buffer \
     -net_name ${name}net
   incr outputs
 }
-puts "eco: $outputs output buffers added"
+puts "eco: $port_swaps hold cells at outputs made buffers, $outputs output buffers added"
 
 # slew and capacitance on extracted parasitics
 if {[llength $eco_design_repair_options]} {
@@ -227,7 +250,6 @@ if {[llength $eco_design_repair_options]} {
 }
 
 set hold_buffers 0
-set swapped [dict create]
 set hold_scenes [lsearch -all -inline [sta::scenes] *fast]
 set setup_swaps [mend max {slow} $eco_setup_margin_ps {R L L SL} min $hold_scenes $eco_hold_margin_ps]
 set hold_swaps [mend min $hold_scenes $eco_hold_margin_ps {SL L L R} max {slow} $eco_setup_margin_ps]
