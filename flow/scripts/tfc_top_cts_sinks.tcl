@@ -274,8 +274,12 @@ dict for {clock pattern} $clock_roots {
 }
 foreach held $held_sinks {
   lassign $held inst_name pin_name clock kind
+  set target [expr {[dict get $targets $clock] - [dict get $offsets $inst_name/$pin_name]}]
+  if {$kind eq "block" && [dict exists $block_pin_advance_ps $pin_name]} {
+    set target [expr {$target - [dict get $block_pin_advance_ps $pin_name]}]
+  }
   lappend items [list [string map {/ _ . _} $inst_name]_$pin_name "pin_arrival $inst_name $pin_name" \
-    "list \[line_end $inst_name $pin_name\]" [expr {[dict get $targets $clock] - [dict get $offsets $inst_name/$pin_name]}]]
+    "list \[line_end $inst_name $pin_name\]" $target]
 }
 foreach group $far_groups {
   lassign $group inst_name clock

@@ -83,6 +83,11 @@ set forwarded_advance_ps {clk_mem_out 170.0 clk_reg_out 200.0}
 # hold, and the one-cycle read from the banks into the channels gains as much as the
 # writes, which cross from clk_mem with most of a cycle to spare, give up.
 set sram_clock_advance_ps 20.0
+# A channel closes its core-to-mem crossings with 85 ps of hold margin at every corner,
+# and the third routed top's share of skew between its two clock pins reached 99 ps at FF.
+# Its clk_mem pin is aimed 25 ps early where the line has room to spare (all but the
+# farthest channel), so that its clk_mem registers lead the top's by as much.
+set block_pin_advance_ps {clk_mem 25.0}
 
 # far registers of a leaf
 set leaf_reach_um 40
