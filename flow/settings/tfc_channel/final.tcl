@@ -22,8 +22,10 @@ set eco_hold_buffer_setup_ps 40
 
 # Sign-off read the first six inputs, into registers behind clock gates, 0.8 ps short of
 # hold to 1.9 ps over in shift at FF, where the flow's own shift view is too pessimistic to
-# judge them. The ECO read the two write-queue inputs 3.8 and 0.6 ps short in func at FF
-# with no swap left. Each gets a buffer ahead of its pin.
+# judge them. The ECO read the next two write-queue inputs 3.8 and 0.6 ps short in func at
+# FF with no swap left, and sign-off read the other four 0 to 3.0 ps short there and the
+# five bank-reader inputs 0.1 to 1.2 ps short in shift at FF. Each gets a buffer ahead of
+# its pin.
 set eco_hold_pins {
   u_ctrl.height[10]_reg/D
   u_ctrl.width[8]_reg/D
@@ -33,6 +35,15 @@ set eco_hold_pins {
   u_ctrl.source_low[19]_reg/D
   u_write_queue.g_group[3].spare_store[464]_reg/D
   u_write_queue.g_group[0].spare_store[70]_reg/D
+  u_write_queue.g_group[3].spare_store[406]_reg/D
+  u_write_queue.g_group[0].spare_store[85]_reg/D
+  u_write_queue.g_group[2].spare_store[337]_reg/D
+  u_write_queue.g_group[0].spare_store[19]_reg/D
+  u_bank_reader.word_data[57]_reg/D
+  u_bank_reader.word_data[60]_reg/D
+  u_bank_reader.word_data[37]_reg/D
+  u_bank_reader.word_valid_reg/D
+  u_bank_reader.word_data[64]_reg/D
 }
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
