@@ -50,7 +50,15 @@ cell area                    3,565 µm²           3,665 µm²
 utilization (core 4,830 µm²) 74.2%               75.9%
 ============================ =================== ===============================================
 
-The ECO read the last hold paths 0.1 ps over at FF and sign-off read them 3.0 ps short (func, four write-queue inputs) and 1.2 ps short (shift, bank-reader inputs). Commit e0e7bd0 names them for ECO buffers. The top had already been built against this channel's views by then, so the main build keeps them, and both misses are pending rows.
+The ECO read the last hold paths 0.1 ps over at FF and sign-off read them 3.0 ps short (func, four write-queue inputs) and 1.2 ps short (shift, bank-reader inputs). Commit e0e7bd0 names them for ECO buffers. The top had already been built against this channel's views by then, so the main build keeps them, and both misses are pending rows. A copy of the channel's routed database was taken through the ECO and final stages of e0e7bd0 in ``build/try/chanfix`` and judged by ``signoff run --only slack`` with a configuration that points at the copy. Every slack item passed (setup +22.1 ps, hold +0.09 ps), and only the two pending rows failed, since nothing failed under them:
+
+.. code-block:: text
+
+   fail pending/hold/func/FF: nothing fails under the pending row tfc_channel:slack:hold/func/FF: remove the row
+   fail pending/hold/shift/FF: nothing fails under the pending row tfc_channel:slack:hold/shift/FF: remove the row
+   figures: period_ns=1 setup_slack_ns=0.022095 hold_slack_ns=9e-05
+
+That copy was not routed into the top, and its other checks were not run.
 
 Flat hold of this channel under the third top's clock tree, read with ``scripts/flat_load.tcl`` before the fourth top existed:
 
@@ -65,4 +73,4 @@ Channel Third channel, SS  This channel, SS   Third channel, FF     This channel
 
 Channels 0 and 1 still miss under that tree. The fourth top aims each channel's padded clk_mem line 25 ps early (commit 25f927c), and its flat figures are in ``tfc_top-fourth-route.rst``.
 
-Not checked here: the channel's mem-to-core setup under the fourth top (its flat timing covers it), and the fix of e0e7bd0 on a whole run.
+Not checked here: the channel's mem-to-core setup under the fourth top (its flat timing covers it), and the fix of e0e7bd0 in a whole run.
