@@ -102,8 +102,7 @@ proc endpoint_slack {pin scenes check} {
 }
 
 # a buffer taken out again, its loads back on its input net
-proc take_out_buffer {name} {
-  set inst [$::block findInst $name]
+proc take_out_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach load [$output getITerms] {
@@ -179,7 +178,8 @@ proc mend {check scenes margin order other other_scenes other_margin} {
           set placed 1
           break
         }
-        take_out_buffer eco_hold$::hold_buffers
+        # insert_buffer may append a number to the name, so the buffer is found as the pin's driver
+        take_out_buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
       }
       if {!$placed} {
         break
