@@ -10,20 +10,13 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Status
 
-**`tfc_channel` is signed off**: SIGNOFF PASS, 28 checks, on the flow of commit dc35081 (whole run of `signoff run signoff/tfc_channel.toml`, 25 minutes on 5 cores, record in `runs/tfc_channel-signoff.rst`). Setup is +5.4 ps (func SS), hold +0.3 ps (shift FF), the static drop 0.36% on VDD and 0.35% on VSS against the channel's 0.5% share, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. Its outline is the one fixed at RTL freeze, 90.72 × 56.70 µm.
+**`tfc_channel` is not signed off in the current build.** Its fourth run (flow of 493015f, whole run of `signoff run signoff/tfc_channel.toml -j 5 --record`, record in `runs/tfc_channel-crossing-margin.rst`) gave SIGNOFF FAIL with 26 checks passed and only slack failed: hold is 3.0 ps short in func at FF (4 endpoints) and 1.2 ps short in shift at FF (6 endpoints). Setup is +21.9 ps, the static drop 0.34% on VDD and 0.35% on VSS, utilization 75.9%, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. The run closes the channel's clk_core to clk_mem crossings with 85 ps of hold uncertainty, the top's share of skew between its two clock pins. Commit e0e7bd0 names the ten short inputs for ECO buffers. A copy of the routed channel taken through that ECO passed every slack item (hold +0.09 ps), but the main build keeps the run above, because the top was already being built against its views. The third run (flow of dc35081) had been signed off with 28 checks, but its crossings missed flat hold by up to 105 ps under the top.
 
-**`tfc_top` is not signed off.** The figures below come from its third routed run (flow of d2ece5f, with the signed-off channel; whole run of `signoff run signoff/tfc_top.toml -j 11 --record`, record in `runs/tfc_top-route.rst`). The run gave SIGNOFF FAIL with 27 checks passed and two failed (slack, electrical). DRC, LVS, equivalence, bench, coverage, mutants, gate-level simulation, crossings, structure, clocks, routing, placement, grid, power, goals and levels (the channel's PASS on the GDS that the top holds) pass, and IR passes at 2.20% on VDD with the channels' power counted. It misses:
+**`tfc_top` is not signed off.** Its fourth run (flow of 25f927c, against the fourth channel) was routed without violations. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. Because that file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, `make` would now rebuild the channel's ECO and the top from its floorplan. The top's ECO, final and GDS stages are therefore being run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, and their figures will say so. The third routed top's figures (flow of d2ece5f) are in `runs/tfc_top-route.rst`.
 
-- setup at SS by 40.2 ps at 8 bank address inputs, where the ECO put hold cells of about 100 ps. Commit d94d1e2 takes such a cell out again where setup falls short; it has not been run.
-- hold by up to 11.1 ps at FF on 4 endpoints (func) and 16 (shift), down from 798 and 1,447 on the second routed top.
-- slew on 4 pins at SS (369.1 ps against 320).
-- the own checks' flat timing: the channels' clk_core to clk_mem paths miss hold by up to 105 ps, because the top brings each channel's clk_mem pin 69 ps after its clk_core pin while the channel is closed with both together. The fix (one insertion for both trees in the channel, one target for both pins at the top) rebuilds the channel from its tree and the top from its floorplan, and has not been made.
-- crossing skew between clk_core and clk_mem (113.5 ps at SS), clk_mem's skew (106.3 ps), clk_core's skew at FF (104.3 ps) and the clk_mem_out advance (133.4 ps at SS, 61.1 ps at FF).
-- the boundary comparison of flat and abstract timing: differences up to 28 ps against 10 ps (102 ps before the views were fixed).
+Every miss is listed in `signoff/pending` with its figure.
 
-Every miss is listed in `signoff/pending` with its figure. The top's floorplan, placement and global route read the channel's views from before its last ECO (two hold buffers and a slew repair inside the channel, same LEF). Later stages and sign-off read the signed-off channel's, so `make` builds the top again from its floorplan.
-
-The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). `make handoff` built all 30 hand-off views from the third top and the signed-off channel. Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and the top is not signed off. CI (`.ci/run`) passed in a clean clone of 6036cad in 14 minutes.
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and neither level is signed off in the current build. CI (`.ci/run`) passed in a clean clone of e0e7bd0 in 17.5 minutes on 7 cores.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
 
