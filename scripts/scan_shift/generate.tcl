@@ -76,7 +76,7 @@ if {![dict size $models]} {
 
 # Other flavours reuse the RVT function. Sequential cells come from cells.v, and physical
 # cells have no function.
-set own {SDFHx1 DFFHQNx1 ICGx1}
+set own {SDFHx1 DFFHQNx1 DFFHQNx3 ICGx1}
 set wrappers [open $work_dir/flavours.v w]
 set files {}
 foreach cell [lsort [dict keys $cells]] {
