@@ -238,21 +238,22 @@ The divider flops, the inverters behind them and the three root muxes are SLVT c
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Insertion is measured flat from the ``clk_core`` port at SS. The divided clocks start later by their divider flop, so the farthest channel's clk_mem pin sets clk_mem's floor, and clk_core's target lies at most 30 ps earlier. The figures below are the third top's tree stage on placement parasitics, with the channel's insertion from its abstract.
+Insertion is measured flat from the ``clk_core`` port at SS. The divided clocks start later by their divider flop, so the farthest channel's clk_mem pin or the clk_mem_out line sets clk_mem's floor, and clk_core's target lies at most 30 ps earlier. The figures below are the fourth top's tree stage on placement parasitics, with the channel's insertion from its abstract. The third top's are in brackets.
 
-=========================================== ======== ======= ================
-Segment (SS, ps)                            clk_core clk_mem Basis
-=========================================== ======== ======= ================
-port, port buffer, clock mux, cluster buffer 93      93      tree stage
-divider flop and inverter                            60      tree stage
-line to channel 3 (375 and 394 µm)          224      244     tree stage
-inside the channel (mean)                   201      162     channel abstract
-channel 3's reach                           517      559
-leaf target                                 529      559     tree stage
-limit                                       595      714     requirement
-=========================================== ======== ======= ================
+============================================ ============= ============= ================
+Segment (SS, ps)                             clk_core      clk_mem       Basis
+============================================ ============= ============= ================
+port to channel 3's pin (375 and 394 µm)     273.6 (316.5) 334.7 (396.7) tree stage
+inside the channel (mean)                    201.3 (200.5) 161.9 (161.9) channel abstract
+channel 3's reach                            474.9 (517.0) 496.6 (558.6)
+clk_mem_out line plus its advance                          498.0         tree stage
+leaf target                                  474.9 (528.6) 498.0 (558.6) tree stage
+limit                                        595           714           requirement
+============================================ ============= ============= ================
 
-The first row is a sum of the same kinds of stage, not a shared path. clk_mem leaves clk_core's path at the port buffer, where the divider flop takes its clock, so the two clocks share only the port and its buffer, and the derate on the rest is never removed between them.
+The port-to-pin figures hold the port buffer, the root mux and the cluster buffer, and for clk_mem the divider flop and its inverter, which take about 70 ps more than clk_core's mux. Placement parasitics read these lines shorter than global routing does. The fourth top's global route put the mean clk_core arrival at 484.5 ps and clk_mem's at 550.4 ps.
+
+clk_mem leaves clk_core's path at the port buffer, where the divider flop takes its clock, so the two clocks share only the port and its buffer, and the derate on the rest is never removed between them.
 
 clk_reg has no channel or gate of its own and takes clk_core's target. Within a domain the skew limit of 100 ps is shared as 50 ps in the top's tree, channel pins included at their tapped arrival, and 50 ps inside a channel. Between the two flops of a crossing the limit of 80 ps is shared as the root offset of up to 30 ps and 50 ps of local mismatch.
 

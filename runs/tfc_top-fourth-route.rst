@@ -25,22 +25,61 @@ Changes
 
 A trial of the first two changes from the third top's placement, with the third channel's views, gave these tree-stage targets and global-route arrivals at SS (pin arrivals and means read in one corner, on global-route parasitics):
 
-=========================== ============= ============= =============
-Figure (ps, SS)             Third top     Trial         Fourth top
-=========================== ============= ============= =============
-clk_core leaf target        528.6         473.3         474.9
-clk_mem leaf target         558.6         496.5         498.0
-clk_core mean, global route 540.2         494.6         484.5
-clk_mem mean, global route  613.2         548.2         550.4
-channel 0 pins, mem less core 133.4       72.2          55.8
-channel 1 pins              107.0         106.3         91.8
-channel 2 pins              77.9          99.4          49.8
-channel 3 pins              79.2          109.1         93.6
-=========================== ============= ============= =============
+======================================== ========= ===== ==========
+Figure (ps, SS)                          Third top Trial Fourth top
+======================================== ========= ===== ==========
+clk_core leaf target                     528.6     473.3 474.9
+clk_mem leaf target                      558.6     496.5 498.0
+clk_core mean, global route              540.2     494.6 484.5
+clk_mem mean, global route               613.2     548.2 550.4
+channel 0, clk_mem pin less clk_core pin 133.4     72.2  55.8
+channel 1, the same                      107.0     106.3 91.8
+channel 2, the same                      77.9      99.4  49.8
+channel 3, the same                      79.2      109.1 93.6
+======================================== ========= ===== ==========
 
 The tree stage's hold repair added 3,595 hold cells, against 299 on the trial, most likely because the 25 ps lead of the channels' clk_mem registers moves hold onto their outputs into the top's arbiter. That was not traced.
 
 Results
 -------
 
-RESULTS
+Detailed routing ended with no violation. The ECO stage stopped the first time a hold cell left setup short ("invalid command name NULL"), because insert_buffer had renamed the buffer that the stage then looked up. Commit c4fc767 finds it as the pin's driver instead. That script is also an input of the channel's ECO, and e0e7bd0 had changed the channel's ECO settings, so ``make`` would have rebuilt the channel's ECO and then the top from its floorplan. The top's ECO, final and GDS stages were therefore run by hand, with the commands and environment of the make recipe, on the flow of c4fc767 and the extraction that the stopped ECO had written. No stage stamp was renewed, so ``make`` still rebuilds them.
+
+.. code-block:: text
+
+   eco: before fast       min wns    -28.3 failing 228
+   eco: before shift_fast min wns    -36.0 failing 810
+   eco: 23 changes for setup, 1849 for hold
+   eco: after  slow       max wns      9.0 failing 0
+   eco: after  fast       min wns    -18.2 failing 6
+   eco: after  shift_fast min wns    -14.2 failing 134
+   eco: 1388 cells added
+   eco: 15556 nets to route again, 12545 cells beside the new or swapped ones
+   final: 35601 cells, 36825.5 um2, 0 routing violations
+
+Global route had read hold at -9.2 ps in shift at FF on one endpoint. Extraction of the routed top read 810. Most of the misses that remain are the ``beat_data`` registers behind the read-data ports and the bank write-data inputs, which keep too little setup for a second hold cell. Stage times: floorplan and power grid 6.5 min, placement 15, tree 7.7, shift hold 3, global route 18, detailed route 40, ECO 43 (routing 15,556 nets), final 16.5.
+
+Own checks (``make own-checks`` on the final views, each level's own extraction):
+
+=================================== ========================== ==========================
+Figure                              Third top (d2ece5f)        Fourth top
+=================================== ========================== ==========================
+flat setup, func SS                 -40.2                      +1.2
+flat hold, func SS                  -105.4 (1,912 endpoints)   -8.6 (34)
+flat hold, func FF                  -68.4 (2,840)              -23.3 (785)
+flat hold, shift SS                 -5.9 (3)                   -42.7 (2)
+flat hold, shift FF                 -21.7 (14)                 -55.4 (51)
+clk_core insertion, SS              589.0                      580.2 (mean 527.0)
+clk_mem insertion, SS               671.7                      611.1 (mean 550.4)
+clk_core skew, SS and FF            80.8, 104.3                123.2, 114.7
+clk_mem skew, SS and FF             106.3, 95.0                114.5, 117.3
+crossing core to mem, SS and FF     -113.5, -64.1              -91.2, -57.6
+crossing mem to core, SS and FF     112.9, 83.2                83.6, -80.4
+clk_mem_out advance, SS and FF      133.4, 61.1                99.7, 39.7
+clk_reg_out advance, SS and FF      175.1, 92.8                172.4, 89.5
+scan shift, 20 chains               pass                       pass (with 8d789b7)
+=================================== ========================== ==========================
+
+The flat hold misses in func all lie in channel 3's core-to-mem crossings (the unpadded line keeps its arrival), and the shift misses at ``u_ctrl.error_reg/D`` in channels 2 and 3 are mem-to-core paths, which the 25 ps lead of the channels' clk_mem pins made worse in shift, where the divider is bypassed. The clock skews grew: clk_core from the configuration registers by the register block (457 ps at SS) to channel 2 (580 ps), and clk_mem from the top's ``fill_slot`` registers (497 ps) to channel 3 (611 ps). The clk_mem_out line counted to the floor on placement parasitics, but the register mean drifted 52 ps later once routed while the port did not, so the advance fell below its window. The scan shift check first failed because its simulation had no model of the new drive-3 divider flop.
+
+SIGNOFF_RESULTS

@@ -12,7 +12,11 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is not signed off in the current build.** Its fourth run (flow of 493015f, whole run of `signoff run signoff/tfc_channel.toml -j 5 --record`, record in `runs/tfc_channel-crossing-margin.rst`) gave SIGNOFF FAIL with 26 checks passed and only slack failed: hold is 3.0 ps short in func at FF (4 endpoints) and 1.2 ps short in shift at FF (6 endpoints). Setup is +21.9 ps, the static drop 0.34% on VDD and 0.35% on VSS, utilization 75.9%, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. The run closes the channel's clk_core to clk_mem crossings with 85 ps of hold uncertainty, the top's share of skew between its two clock pins. Commit e0e7bd0 names the ten short inputs for ECO buffers. A copy of the routed channel taken through that ECO passed every slack item (hold +0.09 ps), but the main build keeps the run above, because the top was already being built against its views. The third run (flow of dc35081) had been signed off with 28 checks, but its crossings missed flat hold by up to 105 ps under the top.
 
-**`tfc_top` is not signed off.** Its fourth run (flow of 25f927c, against the fourth channel) was routed without violations. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. Because that file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, `make` would now rebuild the channel's ECO and the top from its floorplan. The top's ECO, final and GDS stages are therefore being run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, and their figures will say so. The third routed top's figures (flow of d2ece5f) are in `runs/tfc_top-route.rst`.
+**`tfc_top` is not signed off.** Its fourth run (record in `runs/tfc_top-fourth-route.rst`) was built from its floorplan against the fourth channel, on the flow of 25f927c up to detailed routing, which ended with no violation. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. That file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, so `make` would rebuild the channel's ECO and then the top from its floorplan. The top's ECO, final and GDS stages were therefore run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, so `make` still rebuilds them. The ECO left hold 18.2 ps short at FF (6 endpoints) and 14.2 ps short in shift (134) on its own view, at the read-data registers and bank write-data inputs. The whole sign-off run of that database (`signoff run signoff/tfc_top.toml -j 8 --record`) was still running when this was written. The own checks on it:
+
+- flat setup is met (+1.2 ps at SS, against -40.2 ps on the third top), and flat hold misses by 8.6 ps at SS and 23.3 ps at FF in func (785 endpoints at FF, all in channel 3's core-to-mem crossings, against -105.4 ps and 2,840 endpoints), and by 55.4 ps in shift at FF (51 endpoints, mem-to-core paths inside channels 2 and 3).
+- insertion is met (clk_core 580.2 ps, clk_mem 611.1 ps at SS), but skew within clk_core and clk_mem (123.2 and 114.5 ps at SS), crossing skew (-91.2 and 83.6 ps at SS, -80.4 at FF) and the clk_mem_out advance (99.7 ps at SS, 39.7 at FF) miss.
+- the SLVT share, the partition's utilization and the scan shift through all 20 chains pass (the last with the flop model of 8d789b7).
 
 Every miss is listed in `signoff/pending` with its figure.
 
@@ -28,23 +32,23 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, 8c57a73 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
 | Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, dc35081 |
-| Channel utilization growth to routing | within the outline | 62.3% to 74.2% (+19.1% cell area) | `make own-checks`, dc35081 |
+| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, channel of 493015f |
 | Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
-| SLVT share | ≤ 28% | 11.9% channel, 6.4% top, 10.3% flat | `make own-checks`, d2ece5f |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +5.4 ps, hold +0.3 ps (shift FF) | channel whole run, dc35081 |
-| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, dc35081 |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.36% VDD, 0.35% VSS (dc35081); top 2.20% VDD, 2.03% VSS with the four channels' power (d2ece5f) | whole runs |
+| SLVT share | ≤ 28% | 12.0% channel, 6.3% top, 10.3% flat | `make own-checks`, fourth top |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +21.9 ps; hold -3.0 ps (func FF, 4 endpoints), -1.2 ps (shift FF, 6) | channel whole run, 493015f |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, 493015f |
+| Static IR drop | 2.5% top, 0.5% channel | channel 0.34% VDD, 0.35% VSS (493015f); top 2.20% VDD, 2.03% VSS with the four channels' power (d2ece5f) | whole runs |
 | Top setup at SS, TT, FF | ≥ 0 | -40.2 ps at SS (8 endpoints) | top whole run, d2ece5f |
 | Top hold, func and shift | ≥ 0 | -11.1 ps at FF (4 func, 16 shift endpoints) | top whole run, d2ece5f |
-| Flat timing across the hierarchy | met | setup -40.2 ps, hold -105.4 ps at func SS (1,912 endpoints); hold -68.4 ps at func FF | `make own-checks`, d2ece5f |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 589.0, 671.7, 575.1 ps | `make own-checks`, d2ece5f |
-| Skew within a domain | ≤ 100 ps | SS: 80.8 clk_core, 106.3 clk_mem, 5.5 clk_reg; FF: 104.3, 95.0, 3.2 | `make own-checks`, d2ece5f |
-| Crossing skew | ≤ 80 ps at SS and FF | 53 to 114 ps at SS, 29 to 83 ps at FF | `build/reports/crossing_skew_*.txt`, d2ece5f |
-| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.4, 61.1 ps; clk_reg_out 175.1, 92.8 ps | `make own-checks`, d2ece5f |
-| Scan shift through all 20 chains | pass | pass | `make own-checks`, d2ece5f |
+| Flat timing across the hierarchy | met | setup +1.2 ps at SS; hold -8.6 ps func SS (34 endpoints), -23.3 ps func FF (785), -55.4 ps shift FF (51) | `make own-checks`, fourth top |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 580.2, 611.1, 498.6 ps | `make own-checks`, fourth top |
+| Skew within a domain | ≤ 100 ps | SS: 123.2 clk_core, 114.5 clk_mem, 1.7 clk_reg; FF: 114.7, 117.3, 1.4 | `make own-checks`, fourth top |
+| Crossing skew | ≤ 80 ps at SS and FF | SS: -91.2 core to mem, 83.6 mem to core; FF: -57.6, -80.4 | `build/reports/crossing_skew_*.txt`, fourth top |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 99.7, 39.7 ps; clk_reg_out 172.4, 89.5 ps | `make own-checks`, fourth top |
+| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, fourth top, 8d789b7 |
 | Top DRC, LVS | pass | pass | top whole run, d2ece5f |
 
-Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+"Fourth top" is the top's fourth run: flow of 25f927c to detailed routing, ECO, final and GDS stages run by hand on the flow of c4fc767, against the channel of 493015f. The rows that name d2ece5f are the third top's and wait for the fourth top's whole sign-off run. Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Building and testing
 
