@@ -82,4 +82,4 @@ scan shift, 20 chains               pass                       pass (with 8d789b
 
 The flat hold misses in func all lie in channel 3's core-to-mem crossings (the unpadded line keeps its arrival), and the shift misses at ``u_ctrl.error_reg/D`` in channels 2 and 3 are mem-to-core paths, which the 25 ps lead of the channels' clk_mem pins made worse in shift, where the divider is bypassed. The clock skews grew: clk_core from the configuration registers by the register block (457 ps at SS) to channel 2 (580 ps), and clk_mem from the top's ``fill_slot`` registers (497 ps) to channel 3 (611 ps). The clk_mem_out line counted to the floor on placement parasitics, but the register mean drifted 52 ps later once routed while the port did not, so the advance fell below its window. The scan shift check first failed because its simulation had no model of the new drive-3 divider flop.
 
-SIGNOFF_RESULTS
+The whole sign-off run of this database had not ended when this record was written.
