@@ -142,7 +142,7 @@ The clock structure was changed after the second routed top (held sinks on lines
    * - U1
      - The 85 ps hold uncertainty from clk_core to clk_mem replaces the 10 ps of each clock, so it covers 75 ps of the top's share. The third routed top gave channel 0 a share of 99 ps at FF, so a path that the channel closes with little slack fails flat by up to 24 ps. At SS the share was up to 182 ps, which only padding made at FF and doubled at SS covers.
      - serious
-     - The changed top tree lowers the shares, since the lines no longer hang a long first segment on the cluster and the divided clocks start earlier (pin offsets of 72 to 109 ps at SS on the trial global route, against 78 to 133 ps). One constraints file cannot give a value for each corner. Flat hold of each channel at SS and FF decides.
+     - The changed top tree lowers the shares, since the lines no longer hang a long first segment on the cluster and the divided clocks start earlier (pin offsets of 72 to 109 ps at SS on the trial global route, against 78 to 133 ps). One constraints file cannot give a value for each corner. Flat hold of each channel at SS and FF decides. On the fourth routed top, flat hold met it in channels 0 to 2 and missed it in channel 3 by 8.6 ps at SS and 23.3 ps at FF, whose unpadded clk_mem line keeps the top's full share.
      - flat timing (``make check-flat-timing``) of the fourth routed top
    * - U2
      - Flat setup from clk_mem to clk_core inside a channel loses the same share, since clk_mem launches late and clk_core captures early.
@@ -162,7 +162,7 @@ The clock structure was changed after the second routed top (held sinks on lines
    * - U5
      - The channel's pins could rise together instead: balancing the channel's clk_mem insertion to its clk_core insertion removes 39 ps, and one target for both clocks removes the root offset, leaving the derate on unshared lines.
      - moderate
-     - Not built in this round. It needs the channel and the top rebuilt again and clk_core's target near 536 ps at SS, close to the 595 ps limit once routed. It is the next step if U1 leaves flat hold open.
+     - Not built in this round. It needs the channel and the top rebuilt again and clk_core's target near 536 ps at SS, close to the 595 ps limit once routed. U1 left flat hold open in channel 3, so it is the next step.
      - open
    * - U6
      - The insertion table gives clk_core and clk_mem the same 93 ps through port buffer, clock mux and cluster buffer, while the text says the two clocks share no path below the port.
