@@ -78,6 +78,7 @@ crossing mem to core, SS and FF     112.9, 83.2                83.6, -80.4
 clk_mem_out advance, SS and FF      133.4, 61.1                99.7, 39.7
 clk_reg_out advance, SS and FF      175.1, 92.8                172.4, 89.5
 scan shift, 20 chains               pass                       pass (with 8d789b7)
+boundary, largest difference        28.1 (cfg)                 34.1 (write)
 =================================== ========================== ==========================
 
 The flat hold misses in func all lie in channel 3's core-to-mem crossings (the unpadded line keeps its arrival), and the shift misses at ``u_ctrl.error_reg/D`` in channels 2 and 3 are mem-to-core paths, which the 25 ps lead of the channels' clk_mem pins made worse in shift, where the divider is bypassed. The clock skews grew: clk_core from the configuration registers by the register block (457 ps at SS) to channel 2 (580 ps), and clk_mem from the top's ``fill_slot`` registers (497 ps) to channel 3 (611 ps). The clk_mem_out line counted to the floor on placement parasitics, but the register mean drifted 52 ps later once routed while the port did not, so the advance fell below its window. The scan shift check first failed because its simulation had no model of the new drive-3 divider flop.
