@@ -16,6 +16,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 - flat setup is met (+1.2 ps at SS, against -40.2 ps on the third top), and flat hold misses by 8.6 ps at SS and 23.3 ps at FF in func (785 endpoints at FF, all in channel 3's core-to-mem crossings, against -105.4 ps and 2,840 endpoints), and by 55.4 ps in shift at FF (51 endpoints, mem-to-core paths inside channels 2 and 3).
 - insertion is met (clk_core 580.2 ps, clk_mem 611.1 ps at SS), but skew within clk_core and clk_mem (123.2 and 114.5 ps at SS), crossing skew (-91.2 and 83.6 ps at SS, -80.4 at FF) and the clk_mem_out advance (99.7 ps at SS, 39.7 at FF) miss.
+- the boundary comparison of flat and abstract timing differs by up to 34.1 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass (the last with the flop model of 8d789b7).
 
 Every miss is listed in `signoff/pending` with its figure.
