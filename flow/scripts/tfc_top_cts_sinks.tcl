@@ -78,9 +78,12 @@ proc new_net {name} {
   return $net
 }
 
-# buffers every line_step_um along an L-shaped path, the first one beside the source
+# buffers every line_step_um along an L-shaped path, the first one beside the source and
+# the last at the load
 # Each long segment then has a driver of its own, and the cluster's nets stay short. Fed
-# from their far ends, they took up to 70 ps more at SS once routed than estimated.
+# from their far ends, they took up to 70 ps more at SS once routed than estimated. Without
+# the last one, the fourth top drove five channel clock pins over 100 um of wire, at up to
+# 115 ps of slew against the 80 ps that the channel's views allow.
 proc buffer_line {source_net load name} {
   lassign [[$source_net getFirstOutput] getAvgXY] found x0 y0
   lassign [$load getAvgXY] found x1 y1
@@ -90,7 +93,7 @@ proc buffer_line {source_net load name} {
   set length [expr {$across + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $::line_step_um)))}]
   set net $source_net
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i <= $count} {incr i} {
     set along [expr {$length * $i / $count}]
     if {$along <= $across} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
@@ -115,7 +118,7 @@ proc pad_loads {loads count name} {
   foreach load $loads {
     $load disconnect
   }
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i <= $count} {incr i} {
     set buffer [new_buffer $::pad_buffer ${name}_pad$i [expr {double($x) / $::dbu + 0.5 * ($i % 8)}] \
       [expr {double($y) / $::dbu}]]
     [$buffer findITerm A] connect $net
