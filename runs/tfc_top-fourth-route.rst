@@ -83,4 +83,14 @@ boundary, largest difference        28.1 (cfg)                 34.1 (write)
 
 The flat hold misses in func all lie in channel 3's core-to-mem crossings (the unpadded line keeps its arrival), and the shift misses at ``u_ctrl.error_reg/D`` in channels 2 and 3 are mem-to-core paths, which the 25 ps lead of the channels' clk_mem pins made worse in shift, where the divider is bypassed. The clock skews grew: clk_core from the configuration registers by the register block (457 ps at SS) to channel 2 (580 ps), and clk_mem from the top's ``fill_slot`` registers (497 ps) to channel 3 (611 ps). The clk_mem_out line counted to the floor on placement parasitics, but the register mean drifted 52 ps later once routed while the port did not, so the advance fell below its window. The scan shift check first failed because its simulation had no model of the new drive-3 divider flop.
 
+A partial sign-off run (``signoff run signoff/tfc_top.toml --only slack,electrical,clocks -j 3 --out build/signoff_top_quick``) judged the same database beside the whole run:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.004392 ns (at least 0), u_read_scoreboard.entry_slot[35][1]_reg/QN to beat_data[3]_reg/SI; 2 of 13728 endpoints miss
+   fail hold/shift/FF: -0.014452 ns (at least 0), u_read_scoreboard.entry_slot[55][1]_reg/QN to u_strip_buffer.u_bank6.u_ram/addr_in[5]; 17 of 13726 endpoints miss
+   fail slew/func/SS: 5 pins over; worst u_channel3/clk_core 0.115 ns (at most 0.08), u_channel3/clk_mem 0.1084 ns (at most 0.08)
+
+Setup passes at every corner and mode (it missed by 40.2 ps on the third top), and the slew of the third top's four data pins is gone. Hold misses by 4.4 ps at FF in func (2 endpoints, against 11.1 ps and 4) and by 14.5 ps in shift (17, against 16). Five channel clock pins (clk_core and clk_mem of channel 3, clk_core of channel 2, clk_mem of channels 1 and 2) take 91 to 115 ps of slew against the 80 ps that the channel's views allow at every input, because 330059a moved each line's buffers towards the source and left the last segment, up to 100 µm, without a driver at the load. Commit d7b50c3 adds a buffer at the load of every line. It has not been run.
+
 The whole sign-off run of this database had not ended when this record was written.
