@@ -19,7 +19,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 - the boundary comparison of flat and abstract timing differs by up to 34.1 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass (the last with the flop model of 8d789b7).
 
-Every miss is listed in `signoff/pending` with its figure.
+Every miss is listed in `signoff/pending` with its figure. Two later commits have not been run in the main build: e0e7bd0 (ECO buffers at the channel's ten short hold inputs) and d7b50c3 (a buffer at the load of every top clock line). With them, `make` at the head rebuilds the channel from its ECO stage and the top from its floorplan.
 
 The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and neither level is signed off in the current build. CI (`.ci/run`) passed in a clean clone of e0e7bd0 in 17.5 minutes on 7 cores.
 
