@@ -93,4 +93,6 @@ A partial sign-off run (``signoff run signoff/tfc_top.toml --only slack,electric
 
 Setup passes at every corner and mode (it missed by 40.2 ps on the third top), and the slew of the third top's four data pins is gone. Hold misses by 4.4 ps at FF in func (2 endpoints, against 11.1 ps and 4) and by 14.5 ps in shift (17, against 16). Five channel clock pins (clk_core and clk_mem of channel 3, clk_core of channel 2, clk_mem of channels 1 and 2) take 91 to 115 ps of slew against the 80 ps that the channel's views allow at every input, because 330059a moved each line's buffers towards the source and left the last segment, up to 100 µm, without a driver at the load. Commit d7b50c3 adds a buffer at the load of every line. It has not been run.
 
-The whole sign-off run of this database had not ended when this record was written.
+The clocks check of the same partial run passed insertion and port skew but read 65.7 ps of clock-pin slew at TT against 60 ps at 3 pins (worst ``u_write_arbiter.pair01_beat[365]_reg/CLK``). That was not traced. A far register group's line that lost its buffer at the load is the likely cause. The partial run's verdict was SIGNOFF FAIL (clocks and electrical failed, slack open).
+
+In the whole run, DRC, LVS, grid, placement, crossings, gate-level simulation, bench, coverage and mutants had passed when this record was written, and it had not ended.
