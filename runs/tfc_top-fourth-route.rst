@@ -95,4 +95,4 @@ Setup passes at every corner and mode (it missed by 40.2 ps on the third top), a
 
 The clocks check of the same partial run passed insertion and port skew but read 65.7 ps of clock-pin slew at TT against 60 ps at 3 pins (worst ``u_write_arbiter.pair01_beat[365]_reg/CLK``). That was not traced. A far register group's line that lost its buffer at the load is the likely cause. The partial run's verdict was SIGNOFF FAIL (clocks and electrical failed, slack open).
 
-In the whole run, DRC, LVS, grid, placement, crossings, gate-level simulation, bench, coverage and mutants had passed when this record was written, and it had not ended.
+The whole run (``signoff run signoff/tfc_top.toml -j 8 --record``, 83 minutes on 8 cores) ended with SIGNOFF FAIL: 25 checks passed, clocks and electrical failed as in the partial run, and slack and levels were open under their pending rows (hold as above, and the channel's own hold miss). DRC, LVS, equivalence, routing, grid, placement, crossings, gate-level simulation, bench, coverage, mutants, power (98.2 mW with the channels' 5.26 mW each) and goals passed. The static drop is 2.03% on VDD and 2.42% on VSS against 2.5%, the VSS figure at ``u_channel3_clk_core_line3``. The clocks and electrical rows were added to ``signoff/pending`` after the run had read that file.

@@ -12,7 +12,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is not signed off in the current build.** Its fourth run (flow of 493015f, whole run of `signoff run signoff/tfc_channel.toml -j 5 --record`, record in `runs/tfc_channel-crossing-margin.rst`) gave SIGNOFF FAIL with 26 checks passed and only slack failed: hold is 3.0 ps short in func at FF (4 endpoints) and 1.2 ps short in shift at FF (6 endpoints). Setup is +21.9 ps, the static drop 0.34% on VDD and 0.35% on VSS, utilization 75.9%, and DRC, LVS, equivalence, routing, gate-level simulation and mutants pass. The run closes the channel's clk_core to clk_mem crossings with 85 ps of hold uncertainty, the top's share of skew between its two clock pins. Commit e0e7bd0 names the ten short inputs for ECO buffers. A copy of the routed channel taken through that ECO passed every slack item (hold +0.09 ps), but the main build keeps the run above, because the top was already being built against its views. The third run (flow of dc35081) had been signed off with 28 checks, but its crossings missed flat hold by up to 105 ps under the top.
 
-**`tfc_top` is not signed off.** Its fourth run (record in `runs/tfc_top-fourth-route.rst`) was built from its floorplan against the fourth channel, on the flow of 25f927c up to detailed routing, which ended with no violation. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. That file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, so `make` would rebuild the channel's ECO and then the top from its floorplan. The top's ECO, final and GDS stages were therefore run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, so `make` still rebuilds them. The ECO left hold 18.2 ps short at FF (6 endpoints) and 14.2 ps short in shift (134) on its own view, at the read-data registers and bank write-data inputs. A partial sign-off run of that database (`--only slack,electrical,clocks`, its own `--out`) found setup met at every corner and mode (the third top missed it by 40.2 ps), hold 4.4 ps short at FF in func (2 endpoints) and 14.5 ps short in shift (17), and five channel clock pins at 91 to 115 ps of slew against the 80 ps that the channel's views allow, since the last segment of each line had lost its buffer at the load (fixed in d7b50c3, not run). Its clocks check read 65.7 ps of clock-pin slew at TT against 60 ps at 3 register pins, not yet traced. In the whole sign-off run (`signoff run signoff/tfc_top.toml -j 8 --record`) DRC, LVS, grid, placement, crossings, gate-level simulation, bench, coverage and mutants had passed, and it was still running when this was written. The own checks on it:
+**`tfc_top` is not signed off.** Its fourth run (record in `runs/tfc_top-fourth-route.rst`) was built from its floorplan against the fourth channel, on the flow of 25f927c up to detailed routing, which ended with no violation. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. That file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, so `make` would rebuild the channel's ECO and then the top from its floorplan. The top's ECO, final and GDS stages were therefore run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, so `make` still rebuilds them. The ECO left hold 18.2 ps short at FF (6 endpoints) and 14.2 ps short in shift (134) on its own view, at the read-data registers and bank write-data inputs. A partial sign-off run of that database (`--only slack,electrical,clocks`, its own `--out`) found setup met at every corner and mode (the third top missed it by 40.2 ps), hold 4.4 ps short at FF in func (2 endpoints) and 14.5 ps short in shift (17), and five channel clock pins at 91 to 115 ps of slew against the 80 ps that the channel's views allow, since the last segment of each line had lost its buffer at the load (fixed in d7b50c3, not run). Its clocks check read 65.7 ps of clock-pin slew at TT against 60 ps at 3 register pins, not yet traced. The whole sign-off run (`signoff run signoff/tfc_top.toml -j 8 --record`, 83 minutes) gave SIGNOFF FAIL with 25 checks passed, clocks and electrical failed, and slack and levels open under pending rows. DRC, LVS, equivalence, routing, power (98.2 mW) and goals pass, and IR passes at 2.03% on VDD and 2.42% on VSS. The own checks on it:
 
 - flat setup is met (+1.2 ps at SS, against -40.2 ps on the third top), and flat hold misses by 8.6 ps at SS and 23.3 ps at FF in func (785 endpoints at FF, all in channel 3's core-to-mem crossings, against -105.4 ps and 2,840 endpoints), and by 55.4 ps in shift at FF (51 endpoints, mem-to-core paths inside channels 2 and 3).
 - insertion is met (clk_core 580.2 ps, clk_mem 611.1 ps at SS), but skew within clk_core and clk_mem (123.2 and 114.5 ps at SS), crossing skew (-91.2 and 83.6 ps at SS, -80.4 at FF) and the clk_mem_out advance (99.7 ps at SS, 39.7 at FF) miss.
@@ -38,7 +38,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | SLVT share | ≤ 28% | 12.0% channel, 6.3% top, 10.3% flat | `make own-checks`, fourth top |
 | Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +21.9 ps; hold -3.0 ps (func FF, 4 endpoints), -1.2 ps (shift FF, 6) | channel whole run, 493015f |
 | Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, 493015f |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.34% VDD, 0.35% VSS (493015f); top 2.20% VDD, 2.03% VSS with the four channels' power (d2ece5f) | whole runs |
+| Static IR drop | 2.5% top, 0.5% channel | channel 0.34% VDD, 0.35% VSS (493015f); top 2.03% VDD, 2.42% VSS with the four channels' power (fourth top) | whole runs |
 | Top setup at SS, TT, FF | ≥ 0 | met at every corner and mode | partial sign-off run, fourth top |
 | Top hold, func and shift | ≥ 0 | -4.4 ps at FF (func, 2 endpoints), -14.5 ps at FF (shift, 17) | partial sign-off run, fourth top |
 | Flat timing across the hierarchy | met | setup +1.2 ps at SS; hold -8.6 ps func SS (34 endpoints), -23.3 ps func FF (785), -55.4 ps shift FF (51) | `make own-checks`, fourth top |
@@ -47,9 +47,9 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Crossing skew | ≤ 80 ps at SS and FF | SS: -91.2 core to mem, 83.6 mem to core; FF: -57.6, -80.4 | `build/reports/crossing_skew_*.txt`, fourth top |
 | Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 99.7, 39.7 ps; clk_reg_out 172.4, 89.5 ps | `make own-checks`, fourth top |
 | Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, fourth top, 8d789b7 |
-| Top DRC, LVS | pass | pass | top whole run, fourth top (not ended at writing) |
+| Top DRC, LVS | pass | pass | top whole run, fourth top |
 
-"Fourth top" is the top's fourth run: flow of 25f927c to detailed routing, ECO, final and GDS stages run by hand on the flow of c4fc767, against the channel of 493015f. The rows that name d2ece5f are the third top's and wait for the fourth top's whole sign-off run. Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+"Fourth top" is the top's fourth run: flow of 25f927c to detailed routing, ECO, final and GDS stages run by hand on the flow of c4fc767, against the channel of 493015f. The rows that name d2ece5f are the third top's. Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Building and testing
 
