@@ -29,7 +29,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 |---|---|---|---|
 | Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, both whole runs |
 | Read latency covered | 500 ns | 500 ns | bench `+test=workload`, both whole runs |
-| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, dc35081 and d2ece5f |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, channel of 493015f and fourth top |
 | Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, 8c57a73 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
 | Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, dc35081 |
