@@ -33,7 +33,8 @@ set hold_repair_options {-max_buffer_percent 50}
 
 # the clock cluster, the held sinks and their lines
 set cts_prepare {flow/scripts/tfc_top_cts_cluster.tcl flow/scripts/tfc_top_cts_hold.tcl}
-set cts_finish {flow/scripts/tfc_top_cts_entry.tcl flow/scripts/tfc_top_cts_sinks.tcl}
+set cts_finish {flow/scripts/tfc_top_cts_entry.tcl flow/scripts/tfc_top_cts_sinks.tcl
+  flow/scripts/tfc_top_cts_scan_legs.tcl}
 
 # clock cluster
 # The dividers and the root muxes stand together beside the clk_core pin. The forwarded
@@ -48,6 +49,19 @@ set clock_cluster {
 }
 set clock_cluster_ports {}
 set clock_cluster_size_um 6.0
+# scan clock legs
+# In shift the scan clock passes every root mux, and the divided clocks' muxes get it
+# through a chain of buffers as long as the divider's clock-to-output, so that shift sees
+# clk_mem and clk_reg offset from clk_core as func does. The divider is a faster-Vt flop,
+# and so are the chain's buffers, so that the two track from SS to FF.
+set scan_leg_port scan_clk
+set scan_leg_reference {*u_core_mux?u_mux clk_core}
+set scan_leg_delayed {*u_mem_mux?u_mux clk_mem *u_reg_mux?u_mux clk_reg}
+set scan_leg_input B1
+set scan_leg_func_input A1
+set scan_leg_buffer BUFx2_ASAP7_75t_SL
+set scan_leg_tolerance_ps 5.0
+set scan_leg_limit 12
 set cluster_buffer BUFx12_ASAP7_75t_L
 set cluster_masters {
   DFFHQNx1_ASAP7_75t_* DFFHQNx3_ASAP7_75t_SL
@@ -72,6 +86,7 @@ set forwarded_clocks {clk_mem_out clk_mem clk_reg_out clk_reg}
 set line_scene slow
 set line_buffer BUFx12_ASAP7_75t_L
 set line_step_um 100
+set block_line_step_um 135
 set pad_buffer BUFx2_ASAP7_75t_R
 set pad_delay_ps 20.0
 set pad_tolerance_ps 8.0
@@ -90,7 +105,10 @@ set sram_clock_advance_ps 20.0
 set block_pin_advance_ps {clk_mem 25.0}
 
 # far registers of a leaf
-set leaf_reach_um 40
+# The fourth routed top's clock pins over 60 ps of slew at TT stood 30 um from their leaf
+# buffer on a leaf of 20 registers spread over 44 um; 51 registers stood further than
+# 25 um from their leaf.
+set leaf_reach_um 25
 set leaf_group_um 25
 set leaf_buffer BUFx8_ASAP7_75t_L
 
