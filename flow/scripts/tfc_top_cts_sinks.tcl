@@ -78,23 +78,31 @@ proc new_net {name} {
   return $net
 }
 
-# buffers every line_step_um along an L-shaped path, the first one beside the source and
-# the last at the load
+# buffers every line_step_um along an L-shaped path, the first one beside the source
 # Each long segment then has a driver of its own, and the cluster's nets stay short. Fed
-# from their far ends, they took up to 70 ps more at SS once routed than estimated. Without
-# the last one, the fourth top drove five channel clock pins over 100 um of wire, at up to
-# 115 ps of slew against the 80 ps that the channel's views allow.
-proc buffer_line {source_net load name} {
+# from their far ends, they took up to 70 ps more at SS once routed than estimated.
+# A line to a hardened block's clock pin also ends in a buffer at the pin, with its
+# segments up to block_line_step_um: the fourth top drove five channel clock pins over up
+# to 100 um of wire, at up to 115 ps of slew against the 80 ps that the channel's views
+# allow. A buffer added at the pin with the segments kept at line_step_um raised every leaf
+# target by 47 ps, since the channel lines set the targets; the longer segments cost less.
+proc buffer_line {source_net load name {to_load 0}} {
   lassign [[$source_net getFirstOutput] getAvgXY] found x0 y0
   lassign [$load getAvgXY] found x1 y1
   lassign [list [expr {double($x0) / $::dbu}] [expr {double($y0) / $::dbu}] \
     [expr {double($x1) / $::dbu}] [expr {double($y1) / $::dbu}]] x0 y0 x1 y1
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $::line_step_um)))}]
+  if {$to_load} {
+    set count [expr {max(2, int(ceil($length / $::block_line_step_um)) + 1)}]
+    set spacing [expr {$length / ($count - 1)}]
+  } else {
+    set count [expr {max(1, int(ceil($length / $::line_step_um)))}]
+    set spacing [expr {$length / $count}]
+  }
   set net $source_net
-  for {set i 0} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$spacing * $i}]
     if {$along <= $across} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
       set y $y0
@@ -118,7 +126,7 @@ proc pad_loads {loads count name} {
   foreach load $loads {
     $load disconnect
   }
-  for {set i 0} {$i <= $count} {incr i} {
+  for {set i 0} {$i < $count} {incr i} {
     set buffer [new_buffer $::pad_buffer ${name}_pad$i [expr {double($x) / $::dbu + 0.5 * ($i % 8)}] \
       [expr {double($y) / $::dbu}]]
     [$buffer findITerm A] connect $net
@@ -176,7 +184,8 @@ set lengths [dict create]
 foreach held $held_sinks {
   lassign $held inst_name pin_name clock kind
   set load [[$block findInst $inst_name] findITerm $pin_name]
-  dict set lengths $inst_name/$pin_name [buffer_line [start_net $clock] $load [string map {/ _ . _} $inst_name]_$pin_name]
+  dict set lengths $inst_name/$pin_name [buffer_line [start_net $clock] $load [string map {/ _ . _} $inst_name]_$pin_name \
+    [expr {$kind eq "block"}]]
 }
 
 # far register groups of the free trees, each on a line to its leaf buffer
