@@ -166,7 +166,7 @@ proc mend {check scenes margin order other other_scenes other_margin} {
     # is taken out again: on the third routed top an HB1xp67 cost up to 100 ps of setup at SS
     # on bank address inputs that had kept 40 ps.
     set buffers 0
-    while {$check eq "min" && [llength $::eco_hold_buffer] && $buffers < 2 && [endpoint_slack $pin $scenes $check] < $margin
+    while {$check eq "min" && [llength $::eco_hold_buffer] && $buffers < $::eco_hold_buffer_count && [endpoint_slack $pin $scenes $check] < $margin
            && [endpoint_slack $pin $other_scenes $other] >= $::eco_hold_buffer_setup_ps} {
       set placed 0
       foreach cell $::eco_hold_buffer {

@@ -18,6 +18,7 @@ set eco_hold_margin_ps 3
 # worse than sign-off at FF, and 177 buffers placed on that view cost 23 ps of setup once
 # their nets were routed.
 set eco_hold_buffer ""
+set eco_hold_buffer_count 0
 set eco_hold_buffer_setup_ps 40
 
 # Sign-off read the first six inputs, into registers behind clock gates, 0.8 ps short of

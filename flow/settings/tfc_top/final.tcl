@@ -12,12 +12,16 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # ECO after routing
 # The first routed top read hold 26 ps short at FF on extracted parasitics at 808 endpoints,
 # mostly SRAM and gated-register inputs, whose clock lines are wire-bound and so relatively
-# later at FF than the cell-bound register trees. Each such endpoint takes up to two hold
-# cells where setup keeps 40 ps, the strongest that leaves setup its margin.
+# later at FF than the cell-bound register trees. Each such endpoint takes up to four hold
+# cells while setup keeps 25 ps, each the strongest that leaves setup its margin. The fourth
+# routed top's ECO, with two cells and 40 ps, left beat_data registers 0.5 to 8.8 ps short
+# with over 600 ps of setup, and bank address inputs 5 to 14 ps short in shift with 30 to
+# 60 ps of setup.
 set eco_setup_margin_ps 8
 set eco_hold_margin_ps 3
 set eco_hold_buffer {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set eco_hold_buffer_setup_ps 40
+set eco_hold_buffer_count 4
+set eco_hold_buffer_setup_ps 25
 set eco_hold_pins {}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
