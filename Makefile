@@ -28,15 +28,25 @@ ci:
 	scripts/ci.sh
 
 # every level from a clean checkout to GDS, then the command at both levels, the own checks
-# and the hand-off views. Each part runs even when an earlier one misses, and the target
-# fails if any did.
-# RELEASE=1 judges the release bars in the same runs.
-SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
-signoff: layout
+# and the hand-off views. Each part runs even when another misses, and the target fails if
+# any did. The channel's run starts once the channel is built, beside the top's layout, and
+# the own checks and the hand-off views run beside the top's, so the parts share the cores.
+# RELEASE=1 judges the release bars in the same runs and records their figures in runs/signoff.csv.
+SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release --record)
+CHANNEL_SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-channel signoff-top signoff-own
+signoff:
+	@$(MAKE) --no-print-directory -k -j 3 signoff-channel signoff-top signoff-own
+
+signoff-channel: gds-channel views-channel
+	$(SIGNOFF) run signoff/tfc_channel.toml -j $(CHANNEL_SIGNOFF_JOBS) $(SIGNOFF_RELEASE)
+
+signoff-top: layout
+	$(SIGNOFF) run signoff/tfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE)
+
+signoff-own: layout
 	@status=0; \
-	$(SIGNOFF) run signoff/tfc_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) || status=1; \
-	$(SIGNOFF) run signoff/tfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) || status=1; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
