@@ -53,15 +53,15 @@ set clock_cluster_size_um 6.0
 # In shift the scan clock passes every root mux, and the divided clocks' muxes get it
 # through a chain of buffers as long as the divider's clock-to-output, so that shift sees
 # clk_mem and clk_reg offset from clk_core as func does. The divider is a faster-Vt flop,
-# and so are the chain's buffers, so that the two track from SS to FF.
-set scan_leg_port scan_clk
-set scan_leg_reference {*u_core_mux?u_mux clk_core}
-set scan_leg_delayed {*u_mem_mux?u_mux clk_mem *u_reg_mux?u_mux clk_reg}
+# and so are the chain's buffers, so that the two track from SS to FF. On the fourth top's
+# placement, read with a probe clock on the scan clock port after the tree, five BUFx2 took
+# the legs from 78.5 ps (SS) and 44.3 ps (FF) short of func to -0.4 and -2.9 ps; a sixth
+# would overshoot by about 15 ps.
+set scan_leg_reference *u_core_mux?u_mux
+set scan_leg_delayed {*u_mem_mux?u_mux *u_reg_mux?u_mux}
 set scan_leg_input B1
-set scan_leg_func_input A1
 set scan_leg_buffer BUFx2_ASAP7_75t_SL
-set scan_leg_tolerance_ps 5.0
-set scan_leg_limit 12
+set scan_leg_buffers 5
 set cluster_buffer BUFx12_ASAP7_75t_L
 set cluster_masters {
   DFFHQNx1_ASAP7_75t_* DFFHQNx3_ASAP7_75t_SL
