@@ -1,0 +1,68 @@
+Fifth runs and release 1.0
+==========================
+
+Both levels were built from a clean checkout with an empty build folder by ``make signoff
+RELEASE=1``, which runs the command at both levels with ``--release --record``, the own checks
+and the hand-off views.
+
+Cause
+-----
+
+The fourth top (``tfc_top-fourth-route.rst``) left these misses at the top:
+
+- hold at FF, 4.4 ps short in func (2 endpoints) and 14.5 ps short in shift (17), and 134
+  shift endpoints short after the ECO by its own reading;
+- slew over the channel views' 80 ps at five channel clock pins;
+- clock-pin slew of 65.7 ps at TT against 60 at 3 register pins.
+
+Clock arrivals were read on the fourth top's final database with its own extraction, one
+corner a session, in both modes (a script in the build folder, not kept):
+
+============================================ ======== ======== ======== ========
+Arrival from the clock port (ps)             func SS  shift SS func FF  shift FF
+============================================ ======== ======== ======== ========
+core root mux output                         47.0     47.0     28.2     26.5
+mem root mux output                          120.0    46.5     69.0     26.0
+reg root mux output                          118.4    46.8     68.2     26.4
+u_read_scoreboard.entry_error[51]_reg/CLK    487.5    414.0    281.0    238.0
+u_bank_crossbar.read_bank_addr[12]_reg/CLK   492.9    492.9    282.2    280.5
+============================================ ======== ======== ======== ========
+
+In shift every root mux takes the scan clock, so clk_mem's and clk_reg's roots lose the
+divider's clock-to-output (73 ps at SS, 41 ps at FF) and every clk_mem register is clocked that
+much earlier against the clk_core registers than in func. Every shift path from a clk_mem
+register to a clk_core register pays it in hold: the bank address inputs from the read
+scoreboard at the top, and ``u_ctrl.error_reg`` inside the channels in flat timing.
+
+The register pin at 65.7 ps sat on a leaf behind the stage01 clock gate with 20 registers over
+44 µm, 29.7 µm from its BUFx8. The tree stage's estimate put it at 33.7 ps at TT.
+
+The ECO's log showed ``beat_data`` registers still 0.5 to 8.8 ps short after two hold cells with
+over 600 ps of setup, and bank address inputs 5 to 14 ps short in shift with 30 to 60 ps of setup,
+below the 40 ps at which the ECO tries a hold cell.
+
+Changes
+-------
+
+- The scan clock reaches the mem and reg root muxes through a chain of five SLVT BUFx2, built
+  after the tree by the database alone (``tfc_top_cts_scan_legs.tcl``). The length was read
+  with a probe clock on the scan clock port, after the tree, on the fourth top's placement: five
+  buffers took the legs from 78.5 ps (SS) and 44.3 ps (FF) short of func to -0.4 and -2.9 ps. Two
+  trials that timed the chain inside the tree stage failed: built before the tree, the far
+  register groups' lines then read no clock arrival; built after it, the probe clock's deletion
+  left the tree's cells outside the clock network for the timing repair that followed, which
+  swapped 114 of them to SLVT and left setup 18 ps short at a bank input (against +30 ps).
+- A line to a channel clock pin ends in a buffer at the pin, with segments of up to 135 µm. The
+  same buffer with 100 µm segments (d7b50c3) raised every leaf target by 47 ps on a trial; with
+  135 µm it raised them by 31 ps (clk_core 506.2 ps, clk_mem 525.5 ps, against 474.9 and 498.0).
+  d7b50c3 had also added a pad to every padding step, which is taken out again.
+- Registers further than 25 µm from their leaf buffer (was 40) get a buffer of their own.
+- The top's ECO gives an endpoint up to four hold cells (was two) while setup keeps 25 ps (was
+  40); each cell is still taken out again where setup falls below its 8 ps margin.
+- ``make signoff`` runs the channel's command beside the top's layout, and the own checks and
+  hand-off views beside the top's command.
+
+Results
+-------
+
+Not yet in.

@@ -19,7 +19,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 - the boundary comparison of flat and abstract timing differs by up to 34.1 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass (the last with the flop model of 8d789b7).
 
-Every miss is listed in `signoff/pending` with its figure. Two later commits have not been run in the main build: e0e7bd0 (ECO buffers at the channel's ten short hold inputs) and d7b50c3 (a buffer at the load of every top clock line). With them, `make` at the head rebuilds the channel from its ECO stage and the top from its floorplan.
+The pending list keeps only the own checks' rows; the sign-off rows of the fourth runs were taken out ahead of the release run, which judges every item afresh. Changes since the fourth runs, none of them yet in a finished run: the channel's ECO buffers at its ten short hold inputs (e0e7bd0); a chain of five SLVT buffers on the scan clock's way to the divided clocks' root muxes, so that shift sees clk_mem and clk_reg offset from clk_core as func does (in shift the divider's 73 ps at SS was missing, which every clk_mem-to-clk_core shift path paid in hold); a buffer at each channel clock pin at the end of its line, with segments up to 135 µm (leaf targets 31 ps later on a tree-stage trial); a buffer of its own for every register further than 25 µm from its leaf; and up to four ECO hold cells an endpoint at the top. `runs/release-1.0.rst` holds the diagnosis and will hold the release run's results.
 
 The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and neither level is signed off in the current build. CI (`.ci/run`) passed in a clean clone of e0e7bd0 in 17.5 minutes on 7 cores.
 
