@@ -229,9 +229,11 @@ Clock tree
 
 clk_core enters at the west edge. The dividers and the test clock muxes sit in one placed cluster near the entry, where the forwarded clocks are tapped too. Each divided clock comes from one divider flop clocked by clk_core, and the ÷4 is not cascaded from clk_mem. Top flops, SRAM clock pins and channel flops share one leaf target. The top's tree reaches each channel's clock pins earlier by that channel's insertion delay, read from its abstract. The SRAM clock pins are balanced with the registers, not on a macro tree.
 
-The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 beside the cluster and then every 100 µm, so that the cluster's nets stay short and each long segment has a driver of its own. The tree's inner nets and the lines are routed on M6 and M7, whose resistance is 12 Ω/µm against 19 on M5, so that a line's delay lies mostly in its buffers and follows the register trees from SS to FF. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion), its gated branches' reach (line plus the gate and its subtree) and its forwarded port's line plus the advance, since padding cannot make a line faster. A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
+The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 beside the cluster and then every 100 µm, so that the cluster's nets stay short and each long segment has a driver of its own. A line to a channel clock pin also ends in a BUFx12 at the pin, with its segments spread evenly and up to 135 µm long, because the channel's views allow 80 ps of slew at the pin and the fourth top's last segments, up to 100 µm of wire, gave up to 115 ps. The buffer at the pin makes the pin's arrival that of the line's last buffer, which is what the tree stage reads, where the fourth top's channel pins arrived later by their last segment's wire. The tree's inner nets and the lines are routed on M6 and M7, whose resistance is 12 Ω/µm against 19 on M5, so that a line's delay lies mostly in its buffers and follows the register trees from SS to FF. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion), its gated branches' reach (line plus the gate and its subtree) and its forwarded port's line plus the advance, since padding cannot make a line faster. A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
 
-On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 40 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
+On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 25 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
+
+In ``shift`` the root muxes take scan_clk in place of clk_core and of the divider flops' outputs, so the divided clocks would lose the divider's clock-to-output (73 ps at SS and 41 ps at FF on the fourth top) and every clk_mem and clk_reg register would lead the clk_core registers by that much more than in ``func``. scan_clk therefore reaches the clk_mem and clk_reg muxes through a chain of five SLVT BUFx2, placed beside the cluster after the tree, as long as the divider at SS and at FF to within 3 ps, so that every crossing sees the same clock offset in both modes. The core mux takes scan_clk straight.
 
 The divider flops, the inverters behind them and the three root muxes are SLVT cells (the flops of drive 3), because every divided clock's lag behind clk_core starts there. The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.
 
