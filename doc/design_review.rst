@@ -98,7 +98,7 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
 Clock tree review
 -----------------
 
-The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6. The clock structure was changed again after the third routed top (the first buffer of each line beside the cluster, SLVT divider flops, inverters and root muxes, each forwarded port's line counted to its clock's floor, and 85 ps of hold uncertainty from clk_core to clk_mem in the channel). The changed plan was reviewed against the requirements alone, which gave U1 to U8.
+The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6. The clock structure was changed again after the third routed top (the first buffer of each line beside the cluster, SLVT divider flops, inverters and root muxes, each forwarded port's line counted to its clock's floor, and 85 ps of hold uncertainty from clk_core to clk_mem in the channel). The changed plan was reviewed against the requirements alone, which gave U1 to U8. The clock structure was changed a third time after the fourth routed top (a chain of five SLVT buffers on the scan clock's way to the divided clocks' root muxes, which builds the fix that T6 left out on the divided clocks' side, a buffer at the end of each channel line with segments up to 135 µm, and a leaf reach of 25 µm). The changed plan was reviewed against the requirements alone, which gave V1 to V4.
 
 .. list-table::
    :header-rows: 1
@@ -179,5 +179,25 @@ The clock structure was changed after the second routed top (held sinks on lines
      - minor
      - Legal placement, slew at the root nets and the crossing skew at FF are read after routing.
      - signoff's placement and slew checks, the clock report at FF
+   * - V1
+     - Segments of up to 135 µm carry about 1.7 times the wire RC of 100 µm ones, so the input of each buffer on a channel line, the one at the pin included, may see more slew than the 80 ps that the channel pin saw over 100 µm.
+     - moderate
+     - Kept, since a fifth buffer on channel 3's lines would raise every leaf target by about 16 ps more. The limits that apply to line buffers are the cells' own, which sign-off's slew check reads at every pin, and the clock-pin slew of the registers.
+     - sign-off's electrical and clocks checks of the release run
+   * - V2
+     - The channel's 85 ps of hold uncertainty from clk_core to clk_mem is under the third top's share for channel 0 (99 ps at FF), so a path closed alone with no slack fails flat by 14 ps, and the new lines change the shares.
+     - serious
+     - The same miss as U1. The buffer at each channel pin removes the last segment's wire from channel 3's pins, whose share was the largest on the fourth top. Flat hold of each channel at SS and FF decides.
+     - flat timing (``make check-flat-timing``) of the release run
+   * - V3
+     - The routed clk_mem mean drifted 52 ps later than the tree stage's estimate on the fourth top, against 10 ps for clk_core, which leaves about 14 ps of the 80 ps crossing limit for local mismatch. None of the changes addresses the drift.
+     - serious
+     - Not built in this round. Padding again on global-route parasitics is the next step. The clock report fails on crossing skew over 80 ps at SS or FF.
+     - open, the clock report of the release run
+   * - V4
+     - The chain matches the divider to within 3 ps at SS and FF, so a clk_mem-to-clk_core path that func leaves with 1 ps of hold can fail in shift by 2 ps at FF. The chain must also stand for the inverter behind each divider flop.
+     - minor
+     - Both modes are repaired for hold together after the tree, at global route and in the ECO stage. The chain was measured from the divider flop's clock pin to the mux inputs, the inverter included, as the mean of the mem and reg muxes.
+     - sign-off's hold in shift at SS, TT and FF
 
 Checks that came out consistent in the first review: the bank schedule is free of conflicts in every core cycle, the ID loop (AR handshake to the next handshake with the same ID) is exactly 256 clk_mem cycles at 500 ns, so the loop may not grow, a slot is held about 390 of 512 cycles, and the SRAM read path fits (about 240 ps SRAM, 80 ps select and 250 ps wire, in a 700 ps input budget).
