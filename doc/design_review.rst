@@ -182,7 +182,7 @@ The clock structure was changed after the second routed top (held sinks on lines
    * - V1
      - Segments of up to 135 µm carry about 1.7 times the wire RC of 100 µm ones, so the input of each buffer on a channel line, the one at the pin included, may see more slew than the 80 ps that the channel pin saw over 100 µm.
      - moderate
-     - Kept, since a fifth buffer on channel 3's lines would raise every leaf target by about 16 ps more. The limits that apply to line buffers are the cells' own, which sign-off's slew check reads at every pin, and the clock-pin slew of the registers.
+     - Kept, since a fifth buffer on channel 3's lines raised the clk_core leaf target from 506.2 to 521.6 ps on the tree-stage trials. The limits that apply to line buffers are the cells' own, which sign-off's slew check reads at every pin, and the clock-pin slew of the registers.
      - sign-off's electrical and clocks checks of the release run
    * - V2
      - The channel's 85 ps of hold uncertainty from clk_core to clk_mem is under the third top's share for channel 0 (99 ps at FF), so a path closed alone with no slack fails flat by 14 ps, and the new lines change the shares.
