@@ -31,8 +31,9 @@ ci:
 # and the hand-off views. Each part runs even when another misses, and the target fails if
 # any did. The channel's run starts once the channel is built, beside the top's layout, and
 # the own checks and the hand-off views run beside the top's, so the parts share the cores.
-# RELEASE=1 judges the release bars in the same runs and records their figures in runs/signoff.csv.
-SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release --record)
+# RELEASE=1 judges the release bars in the same runs, which compare their figures with
+# runs/signoff.csv. RECORD=1 writes the runs' figures there instead, in a run of its own.
+SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 CHANNEL_SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-channel signoff-top signoff-own
 signoff:
