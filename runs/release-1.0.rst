@@ -85,7 +85,7 @@ that build, with ``--record`` alone:
    figures: ... power_mw=5.2655 period_ns=1 setup_slack_ns=0.022095 hold_slack_ns=9e-05 ...
    SIGNOFF PASS tfc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The channel took 50 minutes from synthesis to its views. The ECO stage read hold at +1.1 ps
+The channel took 58 minutes from synthesis to its views (stage times in its runtimes log: detailed route 21.6 minutes, ECO 16.8). The ECO stage read hold at +1.1 ps
 (func, FF) and +3.0 ps (shift, FF) on its own extraction after the ten named buffers.
 
 ============================= =================== ===================
