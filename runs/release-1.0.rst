@@ -98,4 +98,16 @@ cell area                     3,665 µm²           3,666 µm²
 verdict                       FAIL, 26 passed     PASS, 27 passed
 ============================= =================== ===================
 
+A second whole run of the channel on the same databases with the release bars
+(``signoff run signoff/tfc_channel.toml -j 6 --release --out build/signoff_release/tfc_channel``,
+18 minutes), after the recorded one, compared its figures with the record and passed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tfc_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+That run was started by hand and is not the release itself, which needs one ``make signoff
+RELEASE=1`` from a clean checkout with the record already in it.
+
 The top is still being built.
