@@ -110,4 +110,25 @@ A second whole run of the channel on the same databases with the release bars
 That run was started by hand and is not the release itself, which needs one ``make signoff
 RELEASE=1`` from a clean checkout with the record already in it.
 
-The top is still being built.
+The top was built against that channel from 10:54 to 13:28 (floorplan and grid 4.2 minutes,
+placement 17.6, tree 10.3, shift hold 4.5, global route 17.4, detailed route 41.9, ECO 42.1,
+final 14.6). The tree stage set the leaf targets at 506.9 ps (clk_core) and 525.2 ps (clk_mem),
+gave 39 far register groups a buffer (28 of them on lines) and built the five scan leg buffers.
+Global route read every scene met, shift hold at FF by 3.3 ps (the fourth top: -9.2 ps).
+Detailed routing ended with no violation.
+
+.. code-block:: text
+
+   eco: before fast       min wns    -13.0 failing 190
+   eco: before shift_fast min wns    -47.2 failing 677
+   eco: 12 changes for setup, 2554 for hold
+   eco: after  slow       max wns      8.5 failing 0
+   eco: after  fast       min wns      2.8 failing 0
+   eco: after  shift_fast min wns     -0.0 failing 1
+   eco: 1822 cells added
+   final: 36058 cells, 36848.2 um2, 0 routing violations
+
+The worst shift misses before the ECO were read-data inputs into ``beat_data`` registers behind
+the read scoreboard's clock gate, whose branch arrived 88 ps after the port budget's reference
+register at FF. Up to four hold cells closed them. The top's whole run was started by hand on
+this build with ``--record``, as for the channel.

@@ -12,7 +12,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off.** It was built from a clean checkout of 7851b27 with an empty build folder (`make signoff RELEASE=1`, whose first part is the layout), and its whole run (`signoff run signoff/tfc_channel.toml -j 6 --record`, 17 minutes, record in `runs/release-1.0.rst`) gave SIGNOFF PASS with 27 checks passed. Setup is +22.1 ps and hold +0.09 ps, power 5.27 mW, and DRC, LVS, equivalence, routing, IR, gate-level simulation and mutants pass. The flow inputs of the channel have not changed since 7851b27. The ten ECO hold buffers of e0e7bd0 closed the 3.0 ps and 1.2 ps hold misses of the fourth run. `make signoff RELEASE=1` had passed `--release --record` to the command, which refuses to record in a release run (a release compares its figures with the record), so the channel's run was started by hand with `--record` on the databases of that clean build.
 
-**`tfc_top` is not signed off.** Its fourth run (record in `runs/tfc_top-fourth-route.rst`) was built from its floorplan against the fourth channel, on the flow of 25f927c up to detailed routing, which ended with no violation. Its ECO stage stopped on a fault in the hold-cell take-out of d94d1e2, fixed in c4fc767. That file is also an input of the channel's ECO, and e0e7bd0 changed the channel's ECO settings, so `make` would rebuild the channel's ECO and then the top from its floorplan. The top's ECO, final and GDS stages were therefore run by hand with the commands of the make recipe on the flow of c4fc767, without renewing any stage stamp, so `make` still rebuilds them. The ECO left hold 18.2 ps short at FF (6 endpoints) and 14.2 ps short in shift (134) on its own view, at the read-data registers and bank write-data inputs. A partial sign-off run of that database (`--only slack,electrical,clocks`, its own `--out`) found setup met at every corner and mode (the third top missed it by 40.2 ps), hold 4.4 ps short at FF in func (2 endpoints) and 14.5 ps short in shift (17), and five channel clock pins at 91 to 115 ps of slew against the 80 ps that the channel's views allow, since the last segment of each line had lost its buffer at the load (fixed in d7b50c3, not run). Its clocks check read 65.7 ps of clock-pin slew at TT against 60 ps at 3 register pins, not yet traced. The whole sign-off run (`signoff run signoff/tfc_top.toml -j 8 --record`, 83 minutes) gave SIGNOFF FAIL with 25 checks passed, clocks and electrical failed, and slack and levels open under pending rows. DRC, LVS, equivalence, routing, power (98.2 mW) and goals pass, and IR passes at 2.03% on VDD and 2.42% on VSS. The own checks on it:
+**`tfc_top`: a clean build is being judged.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`): detailed routing ended with no violation, and the ECO stage's own reading on extracted parasitics was setup +8.5 ps at SS and hold +2.8 ps at FF in func and 0.0 ps (one endpoint) in shift, against -18.2 ps and -14.2 ps on the fourth top. Its whole sign-off run has not ended, so the figures of this section are still the fourth top's (record in `runs/tfc_top-fourth-route.rst`). Fourth run: built from its floorplan on the flow of 25f927c, with its ECO, final and GDS stages run by hand on the flow of c4fc767. Its whole sign-off run (`signoff run signoff/tfc_top.toml -j 8 --record`, 83 minutes) gave SIGNOFF FAIL with 25 checks passed: hold 4.4 ps short at FF in func and 14.5 ps in shift, five channel clock pins at 91 to 115 ps of slew against the channel views' 80 ps, and 65.7 ps of clock-pin slew at TT against 60 ps at 3 register pins. DRC, LVS, equivalence, routing, power (98.2 mW) and goals passed, and IR 2.03% on VDD and 2.42% on VSS. The own checks on it:
 
 - flat setup is met (+1.2 ps at SS, against -40.2 ps on the third top), and flat hold misses by 8.6 ps at SS and 23.3 ps at FF in func (785 endpoints at FF, all in channel 3's core-to-mem crossings, against -105.4 ps and 2,840 endpoints), and by 55.4 ps in shift at FF (51 endpoints, mem-to-core paths inside channels 2 and 3).
 - insertion is met (clk_core 580.2 ps, clk_mem 611.1 ps at SS), but skew within clk_core and clk_mem (123.2 and 114.5 ps at SS), crossing skew (-91.2 and 83.6 ps at SS, -80.4 at FF) and the clk_mem_out advance (99.7 ps at SS, 39.7 at FF) miss.
