@@ -53,7 +53,7 @@ Port            Insertion on the far side Advance, SS Window, SS    Advance, FF 
 
 The ``clk_mem_out`` window takes half of the 80 ps crossing limit, and the other half is the bridge's tolerance around its own insertion. The register port has 2.4 ns of its 4 ns period outside the block, so its window is wider. The derivation is in the plan (Clock tree, Forwarded clocks).
 
-On the fourth routed top the project's clock report reads ``clk_mem_out`` at 99.7 ps at SS and 39.7 ps at FF, short of its window at both corners, and ``clk_reg_out`` at 172.4 ps and 89.5 ps, within its window. On the same layout ``clk_core`` reaches its registers after at most 580.2 ps at SS (mean 527.0 ps) and 370.8 ps at FF.
+On the release build of 7851b27 the project's clock report reads ``clk_mem_out`` at 133.5 ps at SS and 71.4 ps at FF, short of its window at both corners, and ``clk_reg_out`` at 148.1 ps and 77.2 ps, within its window. On the same layout ``clk_core`` reaches its registers after at most 577.0 ps at SS (mean 518.0 ps) and 356.9 ps at FF.
 
 Resets
 ------
@@ -151,20 +151,20 @@ The SRAM (``fakeram_256x128``) has a typical timing view only, which every corne
 Crossing skew
 -------------
 
-The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report on the fourth routed top with the fourth channel's netlist.
+The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report on the release build of 7851b27, with the channel's netlist.
 
 ======== ======== ========= =========== ===========
 Launch   Capture  Endpoints Worst at SS Worst at FF
 ======== ======== ========= =========== ===========
-clk_core clk_mem  5,105     −91.2 ps    −57.6 ps
-clk_core clk_reg  45        −37.7 ps    −6.7 ps
-clk_mem  clk_core 1,328     83.6 ps     −80.4 ps
-clk_reg  clk_core 51        41.5 ps     9.1 ps
+clk_core clk_mem  5,105     −87.7 ps    −55.7 ps
+clk_core clk_reg  45        −52.1 ps    −14.6 ps
+clk_mem  clk_core 1,328     73.4 ps     −58.0 ps
+clk_reg  clk_core 51        52.9 ps     18.4 ps
 clk_mem  clk_reg  0         none        none
 clk_reg  clk_mem  0         none        none
 ======== ======== ========= =========== ===========
 
-The crossings between clk_core and clk_reg meet the limit at both corners. clk_core to clk_mem misses it at SS by 11.2 ps, at pairs inside channel 3, whose clk_mem pin the top clocks about 94 ps after its clk_core pin (global route, SS). clk_mem to clk_core misses it by 3.6 ps at SS, from the top's memory reset register to a bank-read valid register (``bank_rvalid[1]_reg``), and by 0.4 ps at FF, at a bank address input, whose clock the banks take 20 ps ahead of the leaf target. The reports list every flop pair with its launch and capture arrival.
+Every crossing meets the limit at FF, and all but clk_core to clk_mem meet it at SS. That one misses it by 7.7 ps, from ``u_channel2/output_rows[1204]_reg`` to ``u_channel2/wr_data[308]_reg``, inside channel 2, whose clk_mem registers the top's tree clocks later than its clk_core registers. The reports list every flop pair with its launch and capture arrival.
 
 Hand-off views
 --------------

@@ -132,3 +132,36 @@ The worst shift misses before the ECO were read-data inputs into ``beat_data`` r
 the read scoreboard's clock gate, whose branch arrived 88 ps after the port budget's reference
 register at FF. Up to four hold cells closed them. The top's whole run was started by hand on
 this build with ``--record``, as for the channel.
+
+``make signoff RELEASE=1`` ended after 240 minutes (exit 2): both levels' commands had stopped on
+the flags, four-state passed, and the own checks and the hand-off views ran on the build. The
+own checks, against the fourth top:
+
+=================================== ========================== ==========================
+Figure                              Fourth top                 Release build
+=================================== ========================== ==========================
+flat setup, func SS                 +1.2                       +27.0
+flat hold, func SS                  -8.6 (34 endpoints)        -2.1 (6)
+flat hold, func FF                  -23.3 (785)                -15.5 (499)
+flat hold, shift SS                 -42.7 (2)                  +1.9
+flat hold, shift FF                 -55.4 (51)                 -16.8 (7)
+clk_core insertion, SS              580.2 (mean 527.0)         577.0 (mean 518.0)
+clk_mem insertion, SS               611.1 (mean 550.4)         641.3 (mean 567.1)
+clk_core skew, SS and FF            123.2, 114.7               102.2, 94.4
+clk_mem skew, SS and FF             114.5, 117.3               127.9, 90.5
+crossing core to mem, SS and FF     -91.2, -57.6               -87.7, -55.7
+crossing mem to core, SS and FF     83.6, -80.4                73.4, -58.0
+clk_mem_out advance, SS and FF      99.7, 39.7                 133.5, 71.4
+clk_reg_out advance, SS and FF      172.4, 89.5                148.1, 77.2
+SLVT share, flat                    10.3%                      10.4%
+scan shift, 20 chains               pass                       pass
+boundary, largest difference        34.1 (write)               24.7 (bank)
+=================================== ========================== ==========================
+
+The scan clock legs took shift flat hold from -55.4 ps to -16.8 ps at FF, and shift at SS now
+passes. The worst func misses moved from channel 3 to channel 2 (``u_write_queue`` spare
+stores, core-to-mem), since the buffer at each channel pin removed channel 3's late last
+segments. clk_core skew at SS runs from ``cfg_wdata[26]_reg`` (474.8 ps) to bank 4's clock pin
+(577.0 ps), and clk_mem skew from channel 0's ``wr_data`` registers (513.4 ps) to
+``u_write_arbiter.pair23_beat[574]_reg`` (641.3 ps), a gated branch of the arbiter that is late
+once routed. The hand-off target wrote its 30 views.
