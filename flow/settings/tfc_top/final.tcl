@@ -22,7 +22,11 @@ set eco_hold_margin_ps 3
 set eco_hold_buffer {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_hold_buffer_count 4
 set eco_hold_buffer_setup_ps 25
-set eco_hold_pins {}
+# Sign-off read the release build's bank 6 address input 2.4 ps short of hold at FF in both
+# modes, where the ECO's own extraction had read 2.8 ps over. Its setup keeps 112 ps at SS.
+set eco_hold_pins {
+  u_strip_buffer.u_bank6.u_ram/addr_in[6]
+}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
 # Slew and capacitance are repaired once more on the extracted wires.
