@@ -22,12 +22,12 @@ The static IR-drop limit of 3% a rail is counted from the feed points and shared
 ======= ===== ========= ===============================================================
 Level   Share At 0.70 V Measured in the last whole sign-off run of the level
 ======= ===== ========= ===============================================================
-top     2.5%  17.5 mV   2.12% on VDD, second routed top, without the channels' power
-channel 0.5%  3.5 mV    0.54% on VDD, channel with its ECO
+top     2.5%  17.5 mV   2.06% on VDD, 2.00% on VSS, release build, with the channels' power
+channel 0.5%  3.5 mV    0.34% on VDD, 0.35% on VSS, release build
 total   3.0%  21.0 mV
 ======= ===== ========= ===============================================================
 
-The top's figure leaves out the power of the four channels and is therefore low. The channel's figure is over its share.
+Both levels meet their shares. The top's figure counts each channel with the power of its own run (5.27 mW).
 
 Clocks
 ------

@@ -12,44 +12,49 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off.** It was built from a clean checkout of 7851b27 with an empty build folder (`make signoff RELEASE=1`, whose first part is the layout), and its whole run (`signoff run signoff/tfc_channel.toml -j 6 --record`, 17 minutes, record in `runs/release-1.0.rst`) gave SIGNOFF PASS with 27 checks passed. Setup is +22.1 ps and hold +0.09 ps, power 5.27 mW, and DRC, LVS, equivalence, routing, IR, gate-level simulation and mutants pass. The flow inputs of the channel have not changed since 7851b27. The ten ECO hold buffers of e0e7bd0 closed the 3.0 ps and 1.2 ps hold misses of the fourth run. `make signoff RELEASE=1` had passed `--release --record` to the command, which refuses to record in a release run (a release compares its figures with the record), so the channel's run was started by hand with `--record` on the databases of that clean build.
 
-**`tfc_top`: a clean build is being judged.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`): detailed routing ended with no violation, and the ECO stage's own reading on extracted parasitics was setup +8.5 ps at SS and hold +2.8 ps at FF in func and 0.0 ps (one endpoint) in shift, against -18.2 ps and -14.2 ps on the fourth top. Its whole sign-off run has not ended, so the figures of this section are still the fourth top's (record in `runs/tfc_top-fourth-route.rst`). Fourth run: built from its floorplan on the flow of 25f927c, with its ECO, final and GDS stages run by hand on the flow of c4fc767. Its whole sign-off run (`signoff run signoff/tfc_top.toml -j 8 --record`, 83 minutes) gave SIGNOFF FAIL with 25 checks passed: hold 4.4 ps short at FF in func and 14.5 ps in shift, five channel clock pins at 91 to 115 ps of slew against the channel views' 80 ps, and 65.7 ps of clock-pin slew at TT against 60 ps at 3 register pins. DRC, LVS, equivalence, routing, power (98.2 mW) and goals passed, and IR 2.03% on VDD and 2.42% on VSS. The own checks on it:
+**`tfc_top` misses sign-off by one hold endpoint.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`), and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record` on that build) failed slack alone among the checks judged so far: hold is 2.35 ps short at FF in func and in shift at one bank address input (`u_strip_buffer.u_bank6.u_ram/addr_in[6]`, from `core_phase[2]_reg`), where the ECO's own extraction had read every endpoint at least 2.8 ps over. Setup is met at every corner and mode, the channel clock pins' slew passes (electrical, which failed on the fourth top), and DRC, LVS, equivalence, crossings, IR (2.06% on VDD, 2.00% on VSS against 2.5%), power, gate-level simulation, bench, coverage and mutants pass. Commit b12a052 names that input for an ECO hold buffer (it keeps 112 ps of setup at SS). It has not been run, so `make` at the head rebuilds the top from its ECO stage. The rest of the whole run's verdict is in `runs/release-1.0.rst` once it ends.
 
-- flat setup is met (+1.2 ps at SS, against -40.2 ps on the third top), and flat hold misses by 8.6 ps at SS and 23.3 ps at FF in func (785 endpoints at FF, all in channel 3's core-to-mem crossings, against -105.4 ps and 2,840 endpoints), and by 55.4 ps in shift at FF (51 endpoints, mem-to-core paths inside channels 2 and 3).
-- insertion is met (clk_core 580.2 ps, clk_mem 611.1 ps at SS), but skew within clk_core and clk_mem (123.2 and 114.5 ps at SS), crossing skew (-91.2 and 83.6 ps at SS, -80.4 at FF) and the clk_mem_out advance (99.7 ps at SS, 39.7 at FF) miss.
-- the boundary comparison of flat and abstract timing differs by up to 34.1 ps against 10 ps.
-- the SLVT share, the partition's utilization and the scan shift through all 20 chains pass (the last with the flop model of 8d789b7).
+The own checks on the release build (`make own-checks`, part of that `make signoff`):
 
-The pending list keeps only the own checks' rows; the sign-off rows of the fourth runs were taken out ahead of the release run, which judges every item afresh. Changes since the fourth runs, none of them yet in a finished run: the channel's ECO buffers at its ten short hold inputs (e0e7bd0); a chain of five SLVT buffers on the scan clock's way to the divided clocks' root muxes, so that shift sees clk_mem and clk_reg offset from clk_core as func does (in shift the divider's 73 ps at SS was missing, which every clk_mem-to-clk_core shift path paid in hold); a buffer at each channel clock pin at the end of its line, with segments up to 135 µm (leaf targets 31 ps later on a tree-stage trial); a buffer of its own for every register further than 25 µm from its leaf; and up to four ECO hold cells an endpoint at the top. `runs/release-1.0.rst` holds the diagnosis and will hold the release run's results.
+- flat setup is met (+27.0 ps at SS), and flat hold misses by 2.1 ps at SS and 15.5 ps at FF in func (499 endpoints at FF, channel 2's core-to-mem crossings), and by 16.8 ps in shift at FF (7 endpoints); shift at SS passes. The fourth top missed shift by 55.4 ps.
+- insertion is met (clk_core 577.0 ps, clk_mem 641.3 ps at SS), but skew within clk_core and clk_mem at SS (102.2 and 127.9 ps), crossing skew from clk_core to clk_mem at SS (-87.7 ps) and the clk_mem_out advance (133.5 ps at SS, 71.4 at FF) miss. Every figure at FF other than the advance meets its limit.
+- the boundary comparison of flat and abstract timing differs by up to 24.7 ps against 10 ps.
+- the SLVT share, the partition's utilization, the scan shift through all 20 chains and the four-state run pass, and `make handoff` wrote its 30 views.
 
-The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). Release 1.0 has not been made: no clean `make signoff RELEASE=1` has run, and neither level is signed off in the current build. CI (`.ci/run`) passed in a clean clone of e0e7bd0 in 17.5 minutes on 7 cores.
+The misses of the own checks are listed in `signoff/pending`. Two surviving mutants stay listed (below).
+
+**Release 1.0 has not been made.** The clean `make signoff RELEASE=1` (clone of 7851b27, empty build folder, 240 minutes) built both levels, the own checks and the hand-off views, but both levels' commands stopped at once, because the recipe passed `--release` and `--record` together and the command records only in a run of its own (a release compares its figures with the record). de98e00 keeps them apart. Both levels' whole runs were then started by hand on that build with `--record`, and `runs/signoff.csv` holds their figures. A second whole run of the channel on the same databases with `--release` passed 28 checks, record included. The release itself still needs the top's ECO run, and then one clean `make signoff RELEASE=1` at a commit whose record matches it.
+
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`) passed in a clean clone of 2e2b7f1 in 16.8 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, both whole runs |
-| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, both whole runs |
-| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, channel of 493015f and fourth top |
-| Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, 8c57a73 |
+| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, whole runs of the release build |
+| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, whole runs of the release build |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, release build |
+| Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, release build |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
-| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, dc35081 |
-| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, channel of 493015f |
+| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, release build |
+| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, release build |
 | Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
-| SLVT share | ≤ 28% | 12.0% channel, 6.3% top, 10.3% flat | `make own-checks`, fourth top |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +21.9 ps; hold -3.0 ps (func FF, 4 endpoints), -1.2 ps (shift FF, 6) | channel whole run, 493015f |
-| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, 493015f |
-| Static IR drop | 2.5% top, 0.5% channel | channel 0.34% VDD, 0.35% VSS (493015f); top 2.03% VDD, 2.42% VSS with the four channels' power (fourth top) | whole runs |
-| Top setup at SS, TT, FF | ≥ 0 | met at every corner and mode | partial sign-off run, fourth top |
-| Top hold, func and shift | ≥ 0 | -4.4 ps at FF (func, 2 endpoints), -14.5 ps at FF (shift, 17) | partial sign-off run, fourth top |
-| Flat timing across the hierarchy | met | setup +1.2 ps at SS; hold -8.6 ps func SS (34 endpoints), -23.3 ps func FF (785), -55.4 ps shift FF (51) | `make own-checks`, fourth top |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 580.2, 611.1, 498.6 ps | `make own-checks`, fourth top |
-| Skew within a domain | ≤ 100 ps | SS: 123.2 clk_core, 114.5 clk_mem, 1.7 clk_reg; FF: 114.7, 117.3, 1.4 | `make own-checks`, fourth top |
-| Crossing skew | ≤ 80 ps at SS and FF | SS: -91.2 core to mem, 83.6 mem to core; FF: -57.6, -80.4 | `build/reports/crossing_skew_*.txt`, fourth top |
-| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 99.7, 39.7 ps; clk_reg_out 172.4, 89.5 ps | `make own-checks`, fourth top |
-| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, fourth top, 8d789b7 |
-| Top DRC, LVS | pass | pass | top whole run, fourth top |
+| SLVT share | ≤ 28% | 12.0% channel, 6.4% top, 10.4% flat | `make own-checks`, release build |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +22.1 ps; hold +0.09 ps | channel whole run, release build |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, release build |
+| Static IR drop | 2.5% top, 0.5% channel | top 2.06% VDD, 2.00% VSS with the four channels' power; channel 0.34% VDD, 0.35% VSS | whole runs, release build |
+| Top setup at SS, TT, FF | ≥ 0 | met at every corner and mode | top whole run, release build |
+| Top hold, func and shift | ≥ 0 | -2.35 ps at FF in func and shift, 1 endpoint | top whole run, release build |
+| Top slew and capacitance | within limits | pass | top whole run, release build |
+| Flat timing across the hierarchy | met | setup +27.0 ps at SS; hold -2.1 ps func SS (6 endpoints), -15.5 ps func FF (499), -16.8 ps shift FF (7) | `make own-checks`, release build |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 577.0, 641.3, 528.1 ps | `make own-checks`, release build |
+| Skew within a domain | ≤ 100 ps | SS: 102.2 clk_core, 127.9 clk_mem, 2.0 clk_reg; FF: 94.4, 90.5, 2.2 | `make own-checks`, release build |
+| Crossing skew | ≤ 80 ps at SS and FF | SS: -87.7 core to mem, 73.4 mem to core; FF: -55.7, -58.0 | `build/reports/crossing_skew_*.txt`, release build |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.5, 71.4 ps; clk_reg_out 148.1, 77.2 ps | `make own-checks`, release build |
+| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, release build |
+| Top DRC, LVS | pass | pass | top whole run, release build |
 
-"Fourth top" is the top's fourth run: flow of 25f927c to detailed routing, ECO, final and GDS stages run by hand on the flow of c4fc767, against the channel of 493015f. The rows that name d2ece5f are the third top's. Own-check figures are from `make own-checks` on the routed views of the same runs, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+"Release build" is the clean build of 7851b27 (clone with an empty build folder, `make signoff RELEASE=1`), whose flow inputs are those of the head except b12a052. Own-check figures are from `make own-checks` on the routed views of the release build, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Building and testing
 
