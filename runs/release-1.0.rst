@@ -165,3 +165,37 @@ segments. clk_core skew at SS runs from ``cfg_wdata[26]_reg`` (474.8 ps) to bank
 (577.0 ps), and clk_mem skew from channel 0's ``wr_data`` registers (513.4 ps) to
 ``u_write_arbiter.pair23_beat[574]_reg`` (641.3 ps), a gated branch of the arbiter that is late
 once routed. The hand-off target wrote its 30 views.
+
+The top's whole run (``signoff run signoff/tfc_top.toml -j 8 --record`` on the release build,
+79 minutes) ended:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002351 ns (at least 0), core_phase[2]_reg/QN to u_strip_buffer.u_bank6.u_ram/addr_in[6]; 1 of 13728 endpoints miss
+   fail hold/shift/FF: -0.002351 ns (at least 0), core_phase[2]_reg/QN to u_strip_buffer.u_bank6.u_ram/addr_in[6]; 1 of 13726 endpoints miss
+   PASS  electrical   13 of 13 items passed, 2844 s
+   PASS  clocks       16 of 16 items passed, 4303 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=98.55 period_ns=1 setup_slack_ns=0.008866 hold_slack_ns=-0.002351 ...
+   SIGNOFF FAIL tfc_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================= =========================== ===========================
+Top (sign-off)                Fourth top                  Release build
+============================= =========================== ===========================
+setup, worst                  met                         +8.9 ps
+hold, worst at FF             -4.4 ps func (2), -14.5     -2.35 ps func and shift (1)
+                              ps shift (17)
+channel clock pin slew        5 pins, up to 115 ps        pass
+clock-pin slew at TT          65.7 ps at 3 pins           pass
+IR, VDD and VSS               2.03%, 2.42%                2.06%, 2.00%
+power                         98.2 mW                     98.6 mW
+verdict                       FAIL, 25 passed             FAIL, 28 passed (slack)
+============================= =========================== ===========================
+
+The one short input keeps 112 ps of setup at SS. b12a052 names it for the ECO's hold buffer,
+which has not been run. The ECO's own extraction had read it 2.8 ps over, so its 3 ps margin
+is 5 ps short of sign-off's reading here.
+
+Not made: the release itself. With ``runs/signoff.csv`` holding both levels' recorded figures,
+the top's ECO is to be run again, recorded, and then one clean ``make signoff RELEASE=1``.
+

@@ -12,7 +12,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off.** It was built from a clean checkout of 7851b27 with an empty build folder (`make signoff RELEASE=1`, whose first part is the layout), and its whole run (`signoff run signoff/tfc_channel.toml -j 6 --record`, 17 minutes, record in `runs/release-1.0.rst`) gave SIGNOFF PASS with 27 checks passed. Setup is +22.1 ps and hold +0.09 ps, power 5.27 mW, and DRC, LVS, equivalence, routing, IR, gate-level simulation and mutants pass. The flow inputs of the channel have not changed since 7851b27. The ten ECO hold buffers of e0e7bd0 closed the 3.0 ps and 1.2 ps hold misses of the fourth run. `make signoff RELEASE=1` had passed `--release --record` to the command, which refuses to record in a release run (a release compares its figures with the record), so the channel's run was started by hand with `--record` on the databases of that clean build.
 
-**`tfc_top` misses sign-off by one hold endpoint.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`), and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record` on that build) failed slack alone among the checks judged so far: hold is 2.35 ps short at FF in func and in shift at one bank address input (`u_strip_buffer.u_bank6.u_ram/addr_in[6]`, from `core_phase[2]_reg`), where the ECO's own extraction had read every endpoint at least 2.8 ps over. Setup is met at every corner and mode, the channel clock pins' slew passes (electrical, which failed on the fourth top), and DRC, LVS, equivalence, crossings, IR (2.06% on VDD, 2.00% on VSS against 2.5%), power, gate-level simulation, bench, coverage and mutants pass. Commit b12a052 names that input for an ECO hold buffer (it keeps 112 ps of setup at SS). It has not been run, so `make` at the head rebuilds the top from its ECO stage. The rest of the whole run's verdict is in `runs/release-1.0.rst` once it ends.
+**`tfc_top` misses sign-off by one hold endpoint.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`), and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record` on that build, 79 minutes) gave SIGNOFF FAIL with 28 checks passed and slack alone failed: hold is 2.35 ps short at FF in func and in shift at one bank address input (`u_strip_buffer.u_bank6.u_ram/addr_in[6]`, from `core_phase[2]_reg`), where the ECO's own extraction had read every endpoint at least 2.8 ps over. Setup is met at every corner and mode (+8.9 ps), the channel clock pins' slew (electrical) and the clock-pin slew at TT (clocks) pass, both of which failed on the fourth top, and levels (the signed-off channel), DRC, LVS, equivalence, crossings, routing, IR (2.06% on VDD, 2.00% on VSS against 2.5%), power (98.6 mW), gate-level simulation, bench, coverage, mutants and goals pass. Commit b12a052 names that input for an ECO hold buffer (it keeps 112 ps of setup at SS). It has not been run, so `make` at the head rebuilds the top from its ECO stage.
 
 The own checks on the release build (`make own-checks`, part of that `make signoff`):
 
