@@ -59,6 +59,13 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 
+# $(call eco_output,design,round): the database that an ECO round writes, the stage's own for the last
+eco_output = $(BUILD_DIR)/$(1)/$(if $(filter $(2),$($(1)_ECO_ROUNDS)),6_3_eco.odb,6_3_eco_round$(2).odb)
+# $(call eco_round,design,round,output): one ECO round, its extraction and its repairs
+eco_round = $($(1)_ENV) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ECO_ROUND=$(2) ECO_OUTPUT=$(3) ECO_STEP=parasitics \
+  $(OPENROAD_RUN) flow/scripts/eco.tcl && $($(1)_ENV) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ECO_ROUND=$(2) \
+  ECO_OUTPUT=$(3) $(OPENROAD_RUN) flow/scripts/eco.tcl
+
 # $(call design_rules,design)
 define design_rules
 $(1)_DIR := $(BUILD_DIR)/$(1)
@@ -121,14 +128,17 @@ $$($(1)_DIR)/6_2_route.odb: $$($(1)_DIR)/6_2_route.odb.stamp
 	$$(call run_stage,$$@,detail_route,$$($(1)_ENV) $$(OPENROAD_RUN) flow/scripts/detail_route.tcl)
 
 # A level with an ECO stage repairs its last paths on the routed database, on extracted
-# parasitics, and the final stage starts from the patched database.
+# parasitics, and the final stage starts from the patched database. The stage runs the
+# rounds that the level's final settings give (eco_rounds, one if unset), each on its own
+# extraction of the database that the round before it wrote.
 ifeq ($($(1)_ECO),1)
 $(1)_ROUTED := $$($(1)_DIR)/6_3_eco.odb
+$(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^set eco_rounds \([0-9]*\).*/\1/p' flow/settings/$(1)/final.tcl),1)
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/6_3_eco.odb,$$($(1)_ROUTE_INPUTS) $$($(1)_DIR)/6_2_route.odb \
   flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/repair_design.tcl))
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/6_3_eco.odb.stamp
-	$$(call run_stage,$$@,eco,{ $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) ECO_STEP=parasitics $$(OPENROAD_RUN) \
-	  flow/scripts/eco.tcl && $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) $$(OPENROAD_RUN) flow/scripts/eco.tcl; })
+	$$(call run_stage,$$@,eco,{ $$(foreach round,$$(shell seq 1 $$($(1)_ECO_ROUNDS)),\
+	  $$(call eco_round,$(1),$$(round),$$(call eco_output,$(1),$$(round))) &&) true; })
 else
 $(1)_ROUTED := $$($(1)_DIR)/6_2_route.odb
 endif

@@ -3,13 +3,24 @@ source flow/scripts/load_corners.tcl
 source flow/settings/$design/cts.tcl
 source flow/settings/$design/route.tcl
 source flow/settings/$design/final.tcl
-read_db $out/6_2_route.odb
+
+# rounds
+# A round reads the database that the one before it wrote, and its own extraction of it. The
+# first reads the routed database. A later round repairs what the earlier one's new wires
+# left, since a round judges on the wires from before its own changes: on the release build's
+# top, endpoints that the first round left alone read up to 5.8 ps worse on the final wires,
+# all of them within a few microns of its new cells.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {$eco_round == 1 ? "$out/6_2_route.odb" : "$out/6_3_eco_round[expr {$eco_round - 1}].odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out/6_3_eco.odb"}]
+set eco_tag [expr {$eco_round == 1 ? "eco" : "eco_round$eco_round"}]
+read_db $eco_input
 set block [ord::get_db_block]
 
 # parasitics of the routed layout
 # The extractor drops the router's patches from the database it works on, so it runs in a
 # session of its own, and the swaps below are made on an untouched database.
-set spef $out/reports/eco_routed.spef
+set spef $out/reports/${eco_tag}_routed.spef
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -69,7 +80,7 @@ proc report_scenes {label} {
 }
 report_scenes before
 report_checks -path_delay min_max -group_path_count 4 -format full_clock_expanded -digits 1 \
-  > $out/reports/eco_before_timing.txt
+  > $out/reports/${eco_tag}_before_timing.txt
 
 # The global router follows every change to the database from here on.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -257,8 +268,8 @@ puts "eco: $setup_swaps changes for setup, $hold_swaps for hold"
 
 # named hold buffers
 # Registers that sign-off reads short of hold, where no swap is left, each get a buffer
-# ahead of the pin, provided setup keeps its margin for buffers.
-foreach name $eco_hold_pins {
+# ahead of the pin in the first round, provided setup keeps its margin for buffers.
+foreach name [expr {$eco_round == 1 ? $eco_hold_pins : {}}] {
   set pin [get_pins $name]
   set setup [endpoint_slack $pin {slow} max]
   if {$setup < $eco_hold_buffer_setup_ps} {
@@ -271,7 +282,7 @@ foreach name $eco_hold_pins {
 }
 report_scenes after
 report_checks -path_delay min_max -group_path_count 4 -format full_clock_expanded -digits 1 \
-  > $out/reports/eco_after_timing.txt
+  > $out/reports/${eco_tag}_after_timing.txt
 set added [lmap inst [$block getInsts] {
   if {[dict exists $known [$inst getName]]} continue
   set inst
@@ -376,9 +387,9 @@ if {[llength $added]} {
   }
   puts "eco: [dict size $nets] nets to route again, $neighbours cells beside the new or swapped ones"
   global_connect
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_${eco_tag}.rpt
   detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 } else {
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_${eco_tag}.rpt
 }
-write_db $out/6_3_eco.odb
+write_db $eco_output

@@ -10,6 +10,8 @@ foreach vt $vt_flavors {
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # ECO after routing
+# Three rounds, each on an extraction of the one before it (flow.mk reads the next line).
+set eco_rounds 3
 # The first routed top read hold 26 ps short at FF on extracted parasitics at 808 endpoints,
 # mostly SRAM and gated-register inputs, whose clock lines are wire-bound and so relatively
 # later at FF than the cell-bound register trees. Each such endpoint takes up to four hold
@@ -22,11 +24,11 @@ set eco_hold_margin_ps 3
 set eco_hold_buffer {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_hold_buffer_count 4
 set eco_hold_buffer_setup_ps 25
-# Sign-off read the release build's bank 6 address input 2.4 ps short of hold at FF in both
-# modes, where the ECO's own extraction had read 2.8 ps over. Its setup keeps 112 ps at SS.
-set eco_hold_pins {
-  u_strip_buffer.u_bank6.u_ram/addr_in[6]
-}
+# No pin is named: the later rounds read the patched wires. Sign-off of the release
+# build read bank 6's addr_in[6] 2.4 ps short of hold at FF, where the ECO had read 3.4 ps
+# over before its own changes; the endpoints that the ECO left alone read up to 5.8 ps worse
+# on the final wires than on the routed ones, and 19 of them under 3 ps.
+set eco_hold_pins {}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
 # Slew and capacitance are repaired once more on the extracted wires.
