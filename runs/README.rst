@@ -43,6 +43,7 @@ Records
 - ``abstract-boundary.rst``: the channel's views read against flat timing, their faults and the fix.
 - ``tfc_channel-crossing-margin.rst``: the channel closed with the top's share of skew on its core-to-mem crossings.
 - ``tfc_top-fourth-route.rst``: the top's fourth run with the changed clock lines, its ECO run by hand, and its own checks.
+- ``tfc_top-eco-rounds.rst``: why the ECO passed an input that sign-off read 2.35 ps short, the ECO in rounds, and the top signed off.
 - ``release-1.0.rst``: the scan clock legs and other changes, both levels built from a clean checkout, their whole runs (channel signed off, top short by one hold endpoint) and own checks, and why release 1.0 is not yet made.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the main figures of the recorded whole runs, which the record check compares.

@@ -199,3 +199,26 @@ is 5 ps short of sign-off's reading here.
 Not made: the release itself. With ``runs/signoff.csv`` holding both levels' recorded figures,
 the top's ECO is to be run again, recorded, and then one clean ``make signoff RELEASE=1``.
 
+
+Release run
+-----------
+
+The top's miss was traced and closed by running the ECO in rounds (``tfc_top-eco-rounds.rst``),
+and the top's whole run on that layout was recorded (SIGNOFF PASS, 29 checks). ``make signoff
+RELEASE=1`` was started at 15:13 in a new clone of 0c2bc10 with an empty build folder, while
+that layout was being made on the release build, since the two runs together take longer than
+one session. The record of the top was committed while the clean build routed its top, and the
+clone was brought forward to that commit before the top's command started; the commits between
+change only ``runs/``, ``README.md`` and ``doc/``, none of which a stage or a check other than
+the record reads.
+
+The channel's layout took 55 minutes and its command, with the release bars, passed:
+
+.. code-block:: text
+
+   signoff run signoff/tfc_channel.toml -j 6 --release
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=5.2655 period_ns=1 setup_slack_ns=0.022095 hold_slack_ns=9e-05 ...
+   SIGNOFF PASS tfc_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal those recorded from the clean build of 7851b27 to the last digit.

@@ -12,7 +12,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 **`tfc_channel` is signed off.** It was built from a clean checkout of 7851b27 with an empty build folder (`make signoff RELEASE=1`, whose first part is the layout), and its whole run (`signoff run signoff/tfc_channel.toml -j 6 --record`, 17 minutes, record in `runs/release-1.0.rst`) gave SIGNOFF PASS with 27 checks passed. Setup is +22.1 ps and hold +0.09 ps, power 5.27 mW, and DRC, LVS, equivalence, routing, IR, gate-level simulation and mutants pass. The flow inputs of the channel have not changed since 7851b27. The ten ECO hold buffers of e0e7bd0 closed the 3.0 ps and 1.2 ps hold misses of the fourth run. `make signoff RELEASE=1` had passed `--release --record` to the command, which refuses to record in a release run (a release compares its figures with the record), so the channel's run was started by hand with `--record` on the databases of that clean build.
 
-**`tfc_top` misses sign-off by one hold endpoint.** The same clean build took the top to GDS against the signed-off channel (record in `runs/release-1.0.rst`), and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record` on that build, 79 minutes) gave SIGNOFF FAIL with 28 checks passed and slack alone failed: hold is 2.35 ps short at FF in func and in shift at one bank address input (`u_strip_buffer.u_bank6.u_ram/addr_in[6]`, from `core_phase[2]_reg`), where the ECO's own extraction had read every endpoint at least 2.8 ps over. Setup is met at every corner and mode (+8.9 ps), the channel clock pins' slew (electrical) and the clock-pin slew at TT (clocks) pass, both of which failed on the fourth top, and levels (the signed-off channel), DRC, LVS, equivalence, crossings, routing, IR (2.06% on VDD, 2.00% on VSS against 2.5%), power (98.6 mW), gate-level simulation, bench, coverage, mutants and goals pass. Commit b12a052 names that input for an ECO hold buffer (it keeps 112 ps of setup at SS). It has not been run, so `make` at the head rebuilds the top from its ECO stage.
+**`tfc_top` is signed off.** The release build of 7851b27 had missed by one hold endpoint (2.35 ps at FF at bank 6's `addr_in[6]`), which the ECO had read 3.4 ps over on the wires from before its own changes; the net into it was routed again beside a new cell and came out 5.6 ps faster (`runs/tfc_top-eco-rounds.rst`). The ECO stage now runs in rounds, each on an extraction of the one before it, three at the top (0c2bc10). The top was rebuilt from its ECO stage on the release build's routed database, and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record`, 89 minutes) gave SIGNOFF PASS with 29 checks passed: setup +9.4 ps, hold +1.9 ps at SS and +2.7 ps at FF, IR 2.06% on VDD and 2.00% on VSS against 2.5%, power 98.55 mW, and levels (the signed-off channel), electrical, clocks, DRC, LVS, equivalence, crossings, routing, gate-level simulation, bench, coverage, mutants and goals pass. `runs/signoff.csv` holds its figures.
 
 The own checks on the release build (`make own-checks`, part of that `make signoff`):
 
@@ -23,7 +23,7 @@ The own checks on the release build (`make own-checks`, part of that `make signo
 
 The misses of the own checks are listed in `signoff/pending`. Two surviving mutants stay listed (below).
 
-**Release 1.0 has not been made.** The clean `make signoff RELEASE=1` (clone of 7851b27, empty build folder, 240 minutes) built both levels, the own checks and the hand-off views, but both levels' commands stopped at once, because the recipe passed `--release` and `--record` together and the command records only in a run of its own (a release compares its figures with the record). de98e00 keeps them apart. Both levels' whole runs were then started by hand on that build with `--record`, and `runs/signoff.csv` holds their figures. A second whole run of the channel on the same databases with `--release` passed 28 checks, record included. The release itself still needs the top's ECO run, and then one clean `make signoff RELEASE=1` at a commit whose record matches it.
+**Release 1.0 is being made.** A clean `make signoff RELEASE=1` started at 15:13 in a new clone of 0c2bc10 with an empty build folder. Its channel part gave SIGNOFF PASS with 28 checks, the record and the release bars included (`runs/release-1.0.rst`). Until its top part ends, the top's figures above are from the run by hand with `--record`; the clean build makes the same layout, since a build repeats exactly at the pinned thread count (the channel's clean rebuild gave the recorded figures to the last digit). The clean build of 7851b27 had stopped at both levels' commands, which refuse `--release` and `--record` together (de98e00 keeps them apart).
 
 The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`) passed in a clean clone of 2e2b7f1 in 16.8 minutes.
 
@@ -43,8 +43,8 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +22.1 ps; hold +0.09 ps | channel whole run, release build |
 | Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, release build |
 | Static IR drop | 2.5% top, 0.5% channel | top 2.06% VDD, 2.00% VSS with the four channels' power; channel 0.34% VDD, 0.35% VSS | whole runs, release build |
-| Top setup at SS, TT, FF | ≥ 0 | met at every corner and mode | top whole run, release build |
-| Top hold, func and shift | ≥ 0 | -2.35 ps at FF in func and shift, 1 endpoint | top whole run, release build |
+| Top setup at SS, TT, FF | ≥ 0 | +9.4 ps SS, met at every corner and mode | top whole run, ECO rounds of 0c2bc10 on the release build |
+| Top hold, func and shift | ≥ 0 | +1.9 ps SS, +2.7 ps FF, both modes | top whole run, ECO rounds of 0c2bc10 on the release build |
 | Top slew and capacitance | within limits | pass | top whole run, release build |
 | Flat timing across the hierarchy | met | setup +27.0 ps at SS; hold -2.1 ps func SS (6 endpoints), -15.5 ps func FF (499), -16.8 ps shift FF (7) | `make own-checks`, release build |
 | Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 577.0, 641.3, 528.1 ps | `make own-checks`, release build |
