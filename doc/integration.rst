@@ -22,8 +22,8 @@ The static IR-drop limit of 3% a rail is counted from the feed points and shared
 ======= ===== ========= ===============================================================
 Level   Share At 0.70 V Measured in the last whole sign-off run of the level
 ======= ===== ========= ===============================================================
-top     2.5%  17.5 mV   2.06% on VDD, 2.00% on VSS, top of 0c2bc10, with the channels' power
-channel 0.5%  3.5 mV    0.34% on VDD, 0.35% on VSS, release build
+top     2.5%  17.5 mV   2.06% on VDD, 2.00% on VSS, release 1.0, with the channels' power
+channel 0.5%  3.5 mV    0.34% on VDD, 0.35% on VSS, release 1.0
 total   3.0%  21.0 mV
 ======= ===== ========= ===============================================================
 
@@ -53,7 +53,7 @@ Port            Insertion on the far side Advance, SS Window, SS    Advance, FF 
 
 The ``clk_mem_out`` window takes half of the 80 ps crossing limit, and the other half is the bridge's tolerance around its own insertion. The register port has 2.4 ns of its 4 ns period outside the block, so its window is wider. The derivation is in the plan (Clock tree, Forwarded clocks).
 
-On the build of 0c2bc10 (the top's signed-off layout) the project's clock report reads ``clk_mem_out`` at 133.7 ps at SS and 71.4 ps at FF, short of its window at both corners, and ``clk_reg_out`` at 147.9 ps and 77.1 ps, within its window. On the same layout ``clk_core`` reaches its registers after at most 577.0 ps at SS (mean 518.0 ps) and 356.9 ps at FF.
+In release 1.0 the project's clock report reads ``clk_mem_out`` at 133.7 ps at SS and 71.4 ps at FF, short of its window at both corners, and ``clk_reg_out`` at 147.9 ps and 77.1 ps, within its window. On the same layout ``clk_core`` reaches its registers after at most 577.0 ps at SS (mean 518.0 ps) and 356.9 ps at FF.
 
 Resets
 ------
@@ -151,7 +151,7 @@ The SRAM (``fakeram_256x128``) has a typical timing view only, which every corne
 Crossing skew
 -------------
 
-The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report on the build of 0c2bc10 (the top's signed-off layout), with the channel's netlist.
+The skew of a crossing is the clock arrival at the launching flop less that at the capturing flop, read flat from the ``clk_core`` port without derates, with each level's extracted parasitics. The limit is 80 ps either way. The figures are from the project's clock report in release 1.0, with the channel's netlist.
 
 ======== ======== ========= =========== ===========
 Launch   Capture  Endpoints Worst at SS Worst at FF

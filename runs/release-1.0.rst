@@ -208,9 +208,10 @@ and the top's whole run on that layout was recorded (SIGNOFF PASS, 29 checks). `
 RELEASE=1`` was started at 15:13 in a new clone of 0c2bc10 with an empty build folder, while
 that layout was being made on the release build, since the two runs together take longer than
 one session. The record of the top was committed while the clean build routed its top, and the
-clone was brought forward to that commit before the top's command started; the commits between
-change only ``runs/``, ``README.md`` and ``doc/``, none of which a stage or a check other than
-the record reads.
+clone was brought forward to ad5e9b4 before the top's command started (at 18:58; the command
+started at 19:25). The commits between change only ``runs/``, ``README.md``, ``doc/`` and the own
+checks' rows of ``signoff/pending``, none of which a flow stage reads; the command reads the
+record and the pending rows.
 
 The channel's layout took 55 minutes and its command, with the release bars, passed:
 
@@ -222,3 +223,47 @@ The channel's layout took 55 minutes and its command, with the release bars, pas
    SIGNOFF PASS tfc_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Its figures equal those recorded from the clean build of 7851b27 to the last digit.
+
+The top was synthesised at the start and laid out from 16:07, once the channel's views were
+written, to 19:25 (synthesis 0.8 minutes, floorplan and grid 6.5,
+placement 18.9, tree 11.3, shift hold 3.6, global route 14.8, detailed route 47.6, ECO in three
+rounds 81.1, final 13.1, GDS 0.5), while the channel's command ran beside it. Its final database
+reads as the recorded one did:
+
+.. code-block:: text
+
+   cells 36092 area 36850.2 um2 router violations 0
+   slow  setup wns      9.4 tns        0.0 failing 0
+   fast  hold  wns      2.7 tns        0.0 failing 0
+
+Its netlist (``6_final.v``) and DEF have the same SHA-256 as those of the recorded build. The
+top's command, with the release bars, ran from 19:25 to 20:40 and passed:
+
+.. code-block:: text
+
+   signoff run signoff/tfc_top.toml -j 8 --release
+   PASS  slack        36 of 36 items passed, 2928 s
+   PASS  ir           2 of 2 items passed, 3189 s
+   PASS  clocks       16 of 16 items passed, 4506 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=98.549 period_ns=1 setup_slack_ns=0.009429 hold_slack_ns=0.001856 ...
+   SIGNOFF PASS tfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Beside it, the four-state run passed (800 samples of 10 control outputs), ``make own-checks``
+gave the figures of ``tfc_top-eco-rounds.rst``'s build (SLVT, utilization and the scan shift
+through 20 chains pass; flat timing, the clock report and the boundary comparison miss, as
+``signoff/pending`` lists them), and ``make handoff`` wrote its 30 views. ``make signoff
+RELEASE=1`` ended at 20:40, after 5 hours 26 minutes, with exit 2 from the three own checks:
+
+.. code-block:: text
+
+   own checks: check-flat-timing failed in 268 s
+   own checks: check-clocks failed in 168 s
+   own checks: check-boundary failed in 382 s
+   own checks: 3 passed, 3 failed
+   handoff: 30 views in build/handoff, listed in build/handoff/MANIFEST.txt
+   make: *** [Makefile:40: signoff] Error 2
+
+Release 1.0 is this run: both levels signed off with the release bars, the own checks' misses
+open.

@@ -8,22 +8,25 @@ The picture is the routed `tfc_top` (420.9 × 210.3 µm) from its GDS, with the 
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records in `runs/`.
 
-## Status
+## Release 1.0
 
-**`tfc_channel` is signed off.** It was built from a clean checkout of 7851b27 with an empty build folder (`make signoff RELEASE=1`, whose first part is the layout), and its whole run (`signoff run signoff/tfc_channel.toml -j 6 --record`, 17 minutes, record in `runs/release-1.0.rst`) gave SIGNOFF PASS with 27 checks passed. Setup is +22.1 ps and hold +0.09 ps, power 5.27 mW, and DRC, LVS, equivalence, routing, IR, gate-level simulation and mutants pass. The flow inputs of the channel have not changed since 7851b27. The ten ECO hold buffers of e0e7bd0 closed the 3.0 ps and 1.2 ps hold misses of the fourth run. `make signoff RELEASE=1` had passed `--release --record` to the command, which refuses to record in a release run (a release compares its figures with the record), so the channel's run was started by hand with `--record` on the databases of that clean build.
+**Both levels are signed off, and release 1.0 is made.** One `make signoff RELEASE=1` ran from 15:13 to 20:40 in a new clone of 0c2bc10 with an empty build folder: both levels to GDS, the command at both levels with the release bars (`--release`, which also compares each run's figures with `runs/signoff.csv`), the own checks, the four-state run and the hand-off views. The clone was brought forward to ad5e9b4 before the top's command started; the commits between change only `runs/`, `README.md`, `doc/` and the own rows of `signoff/pending`, none of which a flow stage reads (record in `runs/release-1.0.rst`).
 
-**`tfc_top` is signed off.** The release build of 7851b27 had missed by one hold endpoint (2.35 ps at FF at bank 6's `addr_in[6]`), which the ECO had read 3.4 ps over on the wires from before its own changes; the net into it was routed again beside a new cell and came out 5.6 ps faster (`runs/tfc_top-eco-rounds.rst`). The ECO stage now runs in rounds, each on an extraction of the one before it, three at the top (0c2bc10). The top was rebuilt from its ECO stage on the release build's routed database, and its whole run (`signoff run signoff/tfc_top.toml -j 8 --record`, 89 minutes) gave SIGNOFF PASS with 29 checks passed: setup +9.4 ps, hold +1.9 ps at SS and +2.7 ps at FF, IR 2.06% on VDD and 2.00% on VSS against 2.5%, power 98.55 mW, and levels (the signed-off channel), electrical, clocks, DRC, LVS, equivalence, crossings, routing, gate-level simulation, bench, coverage, mutants and goals pass. `runs/signoff.csv` holds its figures.
+The target ended after 5 hours 26 minutes with exit 2, because three own checks miss (below); both levels' commands, the four-state run, the other own checks and the hand-off passed.
 
-The own checks on the top of 0c2bc10 (`make own-checks` on the build that the top's recorded run judged, 18:38):
+- `tfc_channel`: SIGNOFF PASS, 28 checks passed, record included (setup +22.1 ps, hold +0.09 ps, 5.27 mW, IR 0.34% on VDD and 0.35% on VSS).
+- `tfc_top`: SIGNOFF PASS, 30 checks passed, record included (setup +9.4 ps, hold +1.9 ps at SS and +2.7 ps at FF, 98.55 mW, IR 2.06% on VDD and 2.00% on VSS), with levels judging the signed-off channel inside it.
+
+The top's hold had missed by 2.35 ps at FF on the clean build of 7851b27, at an input that the ECO had read 3.4 ps over on the wires from before its own changes; the ECO stage now runs in rounds, each on an extraction of the one before it, three at the top (0c2bc10, `runs/tfc_top-eco-rounds.rst`). The release build's netlist and DEF of the top are bit for bit those of the build whose run was recorded.
+
+The own checks of the release run (`make own-checks`, figures equal to those on the recorded build of 0c2bc10):
 
 - flat setup is met (+27.6 ps at SS), and flat hold misses by 2.1 ps at SS and 15.5 ps at FF in func (498 endpoints at FF, channel 2's core-to-mem crossings: at FF its clk_mem pin is clocked 94.1 ps after its clk_core pin, against the channel's 85 ps hold margin), and by 16.8 ps in shift at FF (6 endpoints); shift at SS passes.
 - insertion is met (clk_core 577.0 ps, clk_mem 641.3 ps at SS), but skew within clk_core and clk_mem at SS (102.1 and 127.9 ps), crossing skew from clk_core to clk_mem at SS (-87.7 ps) and the clk_mem_out advance (133.7 ps at SS, 71.4 at FF) miss. Every figure at FF other than the advance meets its limit.
 - the boundary comparison of flat and abstract timing differs by up to 24.7 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass.
 
-The misses of the own checks are listed in `signoff/pending`. Two surviving mutants stay listed (below).
-
-**Release 1.0 is being made.** A clean `make signoff RELEASE=1` started at 15:13 in a new clone of 0c2bc10 with an empty build folder. Its channel part gave SIGNOFF PASS with 28 checks, the record and the release bars included (`runs/release-1.0.rst`). Until its top part ends, the top's figures above are from the run by hand with `--record`; the clean build makes the same layout, since a build repeats exactly at the pinned thread count (the channel's clean rebuild gave the recorded figures to the last digit). The clean build of 7851b27 had stopped at both levels' commands, which refuse `--release` and `--record` together (de98e00 keeps them apart).
+**Open.** The own checks' misses above stay open, each a row of `signoff/pending` with its figure and cause: `flat_timing` (flat hold in channel 2), `clock_report` (skew, crossing skew and the clk_mem_out advance at SS, the advance at FF) and `boundary_timing` (flat against abstract, up to 24.7 ps). Flat hold inside channel 2 is the one for a chip team to weigh: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. Two surviving mutants stay listed (below).
 
 The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`) passed in a clean clone of 2e2b7f1 in 16.8 minutes.
 
@@ -31,30 +34,34 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, whole runs of the release build |
-| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, whole runs of the release build |
-| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, release build |
-| Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, release build |
+| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, whole runs of release 1.0 |
+| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, whole runs of release 1.0 |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, release 1.0 |
+| Four-state outputs after reset | no X on control outputs | pass | `make fourstate`, release 1.0 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
-| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, release build |
-| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, release build |
+| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, release 1.0 |
+| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, release 1.0 |
 | Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
-| SLVT share | ≤ 28% | 12.0% channel, 6.4% top, 10.3% flat | `make own-checks`, build of 0c2bc10 |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +22.1 ps; hold +0.09 ps | channel whole run, release build |
-| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, release build |
-| Static IR drop | 2.5% top, 0.5% channel | top 2.06% VDD, 2.00% VSS with the four channels' power; channel 0.34% VDD, 0.35% VSS | whole runs: top of 0c2bc10, channel of the release build |
-| Top setup at SS, TT, FF | ≥ 0 | +9.4 ps SS, met at every corner and mode | top whole run, ECO rounds of 0c2bc10 on the release build |
-| Top hold, func and shift | ≥ 0 | +1.9 ps SS, +2.7 ps FF, both modes | top whole run, ECO rounds of 0c2bc10 on the release build |
-| Top slew and capacitance | within limits | pass | top whole run, ECO rounds of 0c2bc10 on the release build |
-| Flat timing across the hierarchy | met | setup +27.6 ps at SS; hold -2.1 ps func SS (6 endpoints), -15.5 ps func FF (498), -16.8 ps shift FF (6) | `make own-checks`, build of 0c2bc10 |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 577.0, 641.3, 528.0 ps | `make own-checks`, build of 0c2bc10 |
-| Skew within a domain | ≤ 100 ps | SS: 102.1 clk_core, 127.9 clk_mem, 2.1 clk_reg; FF: 94.4, 90.5, 2.2 | `make own-checks`, build of 0c2bc10 |
-| Crossing skew | ≤ 80 ps at SS and FF | SS: -87.7 core to mem, 73.4 mem to core; FF: -55.7, -58.0 | `build/reports/crossing_skew_*.txt`, build of 0c2bc10 |
-| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.7, 71.4 ps; clk_reg_out 147.9, 77.1 ps | `make own-checks`, build of 0c2bc10 |
-| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, build of 0c2bc10 |
-| Top DRC, LVS | pass | pass | top whole run, ECO rounds of 0c2bc10 on the release build |
+| SLVT share | ≤ 28% | 12.0% channel, 6.4% top, 10.3% flat | `make own-checks`, release 1.0 |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +22.1 ps; hold +0.09 ps | channel whole run, release 1.0 |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, release 1.0 |
+| Static IR drop | 2.5% top, 0.5% channel | top 2.06% VDD, 2.00% VSS with the four channels' power; channel 0.34% VDD, 0.35% VSS | whole runs, release 1.0 |
+| Top setup at SS, TT, FF | ≥ 0 | +9.4 ps SS, met at every corner and mode | top whole run, release 1.0 |
+| Top hold, func and shift | ≥ 0 | +1.9 ps SS, +2.7 ps FF, both modes | top whole run, release 1.0 |
+| Top slew and capacitance | within limits | pass | top whole run, release 1.0 |
+| Flat timing across the hierarchy | met | setup +27.6 ps at SS; hold -2.1 ps func SS (6 endpoints), -15.5 ps func FF (498), -16.8 ps shift FF (6) | `make own-checks`, release 1.0 |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 577.0, 641.3, 528.0 ps | `make own-checks`, release 1.0 |
+| Skew within a domain | ≤ 100 ps | SS: 102.1 clk_core, 127.9 clk_mem, 2.1 clk_reg; FF: 94.4, 90.5, 2.2 | `make own-checks`, release 1.0 |
+| Crossing skew | ≤ 80 ps at SS and FF | SS: -87.7 core to mem, 73.4 mem to core; FF: -55.7, -58.0 | `build/reports/crossing_skew_*.txt`, release 1.0 |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.7, 71.4 ps; clk_reg_out 147.9, 77.1 ps | `make own-checks`, release 1.0 |
+| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, release 1.0 |
+| Top DRC, LVS | pass | pass | top whole run, release 1.0 |
 
-"Release build" is the clean build of 7851b27 (clone with an empty build folder, `make signoff RELEASE=1`); its channel's flow inputs and figures equal those of 0c2bc10. "Build of 0c2bc10" is that build with the top rebuilt from its ECO stage at 0c2bc10, whose flow inputs are those of the head. Own-check figures are from `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+"Release 1.0" is the clean `make signoff RELEASE=1` of 0c2bc10 described above (`runs/release-1.0.rst`), whose flow inputs are those of the head. Own-check figures are from its `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+
+## Hand-off views
+
+`make handoff` (part of `make signoff`) writes 30 views into `build/handoff/` from the final databases and lists them with their sizes and SHA-256 in `build/handoff/MANIFEST.txt`: the GDS of both levels, a simulation and an LVS netlist of each, SPEF at SS, TT and FF, the SDC of both modes as written and with propagated clocks, the channel's abstract (LEF, Liberty at SS and FF), the top's LEF and Liberty for each mode at SS and FF, and the crossing-skew reports at SS and FF. It fails when a view is missing or empty. The release run wrote all 30. The chip team's reference (power and clock hookup, resets, port budgets, scan, the views and how each is rebuilt) is `doc/integration.rst`. Nothing that it builds is committed.
 
 ## Building and testing
 
