@@ -233,6 +233,8 @@ The top's tree is built in three steps. The channel and SRAM clock pins, the clo
 
 On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 25 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
 
+The tree stage reads every line on placement parasitics, in a session that holds the slow and the fast corner, and the routed lines differ from that reading. In such a session the slow scene times the early clock path through the divider flop at about the fast corner's delay: the tree stage's setup report gives the flop 32.6 ps on that path, and a session of the slow corner alone gives it 61.5 ps without derates. On the same routed database, the two-corner session read each channel's clk_mem pin 24 to 26 ps earlier against its clk_core pin than the one-corner session did, so the tree stage pads the clk_mem lines late by about as much. A memory's clock pin has no clock path in the tree stage, which therefore reads the memory's line at its last buffer, ahead of the wire and the slow edge at the pin. The ECO stage therefore reads the held lines again on the extraction of the routed layout, in a session of the slow corner alone, before the data repairs of its first round, and takes out delay buffers where a line is later than its limit: a channel's clk_mem pin may lag its clk_core pin by at most 70 ps, a bank's clock pin may lag the mean clock arrival of the top's clk_core flops by at most 60 ps, and ``clk_mem_out`` must lead the mean of its interface's registers by at least 170 ps. Where a channel's clk_mem line has no delay buffer left, its clk_core line gets one, and where the ``clk_mem_out`` line has none left, its port driver is made a BUFx12. No line is made later than the tree stage left it otherwise. The ECO's later rounds read the new wires and mend the data paths that the moved clock pins change.
+
 In ``shift`` the root muxes take scan_clk in place of clk_core and of the divider flops' outputs, so the divided clocks would lose the divider's clock-to-output (73 ps at SS and 41 ps at FF on the fourth top) and every clk_mem and clk_reg register would lead the clk_core registers by that much more than in ``func``. scan_clk therefore reaches the clk_mem and clk_reg muxes through a chain of five SLVT BUFx2, placed beside the cluster after the tree, as long as the divider at SS and at FF to within 3 ps, so that every crossing sees the same clock offset in both modes. The core mux takes scan_clk straight.
 
 The divider flops, the inverters behind them and the three root muxes are SLVT cells (the flops of drive 3), because every divided clock's lag behind clk_core starts there. The channel's tree uses SLVT buffers, which took its mean clk_core insertion from 259 to 224 ps at SS on placement parasitics (201 ps in the routed channel's abstract). The leaf target, which channel 3's reach sets, falls by as much.

@@ -61,10 +61,10 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 
 # $(call eco_output,design,round): the database that an ECO round writes, the stage's own for the last
 eco_output = $(BUILD_DIR)/$(1)/$(if $(filter $(2),$($(1)_ECO_ROUNDS)),6_3_eco.odb,6_3_eco_round$(2).odb)
-# $(call eco_round,design,round,output): one ECO round, its extraction and its repairs
+# $(call eco_round,design,round,output): one ECO round, its extraction, its clock lines and its repairs
 eco_round = $($(1)_ENV) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ECO_ROUND=$(2) ECO_OUTPUT=$(3) ECO_STEP=parasitics \
-  $(OPENROAD_RUN) flow/scripts/eco.tcl && $($(1)_ENV) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ECO_ROUND=$(2) \
-  ECO_OUTPUT=$(3) $(OPENROAD_RUN) flow/scripts/eco.tcl
+  $(OPENROAD_RUN) flow/scripts/eco.tcl && $($(1)_ENV) ECO_ROUND=$(2) $(OPENROAD_RUN) flow/scripts/eco_clock.tcl && \
+  $($(1)_ENV) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ECO_ROUND=$(2) ECO_OUTPUT=$(3) $(OPENROAD_RUN) flow/scripts/eco.tcl
 
 # $(call design_rules,design)
 define design_rules
@@ -135,7 +135,8 @@ ifeq ($($(1)_ECO),1)
 $(1)_ROUTED := $$($(1)_DIR)/6_3_eco.odb
 $(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^set eco_rounds \([0-9]*\).*/\1/p' flow/settings/$(1)/final.tcl),1)
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/6_3_eco.odb,$$($(1)_ROUTE_INPUTS) $$($(1)_DIR)/6_2_route.odb \
-  flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/repair_design.tcl))
+  flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+  flow/scripts/repair_design.tcl))
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/6_3_eco.odb.stamp
 	$$(call run_stage,$$@,eco,{ $$(foreach round,$$(shell seq 1 $$($(1)_ECO_ROUNDS)),\
 	  $$(call eco_round,$(1),$$(round),$$(call eco_output,$(1),$$(round))) &&) true; })

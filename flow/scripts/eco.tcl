@@ -280,6 +280,71 @@ foreach name [expr {$eco_round == 1 ? $eco_hold_pins : {}}] {
     -load_pins $pin -buffer_name eco_hold$hold_buffers -net_name eco_hold_net$hold_buffers
   puts [format "eco: %s buffered, setup %.1f" $name [endpoint_slack $pin {slow} max]]
 }
+
+# clock lines
+# The round's clock step (eco_clock.tcl) read the held clock lines at the setup corner alone
+# and chose the pads to take out. Each pad's input net takes its loads and is routed again.
+set eco_clock_nets [dict create]
+set eco_clock_moved {}
+if {[info exists eco_clock_block_pins] || [info exists eco_clock_macro_pins] || [info exists eco_clock_forwarded]} {
+  set decisions $out/reports/${eco_tag}_clock.txt
+  if {![file isfile $decisions]} {
+    error "eco: no clock step decisions $decisions"
+  }
+  set source [open $decisions]
+  set taken 0
+  set padded 0
+  foreach line [split [string trim [read $source]] "\n"] {
+    if {[regexp {^eco: } $line]} {
+      continue
+    }
+    if {[regexp {^take (\S+)$} $line -> name]} {
+      set pad [$block findInst $name]
+      if {$pad eq "NULL"} {
+        error "eco: no pad $name"
+      }
+      set input [[$pad findITerm A] getNet]
+      take_out_buffer $pad
+      dict set eco_clock_nets [$input getName] $input
+      incr taken
+    } elseif {[regexp {^pad (\S+) (\d+)$} $line -> name count]} {
+      # pads in front of a line's end buffer, placed at it; legalisation moves them
+      set line_end [$block findInst $name]
+      if {$line_end eq "NULL"} {
+        error "eco: no line end buffer $name"
+      }
+      set input [$line_end findITerm A]
+      set net [$input getNet]
+      lassign [$line_end getLocation] x y
+      $input disconnect
+      for {set i 0} {$i < $count} {incr i} {
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] ${name}_eco_pad$i]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_eco_pad${i}_net]
+        $net setSigType CLOCK
+        [$pad findITerm Y] connect $net
+        incr padded
+      }
+      $input connect $net
+    } elseif {[regexp {^size (\S+) (\S+)$} $line -> name master_name]} {
+      # a driver sized up, which legalisation may move and whose nets are routed again
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco: no $name or no $master_name"
+      }
+      $inst swapMaster $master
+      lappend eco_clock_moved $inst
+      puts "eco: clock driver $name made $master_name"
+    } else {
+      error "eco: unparsed line in $decisions: $line"
+    }
+  }
+  close $source
+  puts "eco: $taken clock pads taken out, $padded added, [llength $eco_clock_moved] drivers sized"
+}
 report_scenes after
 report_checks -path_delay min_max -group_path_count 4 -format full_clock_expanded -digits 1 \
   > $out/reports/${eco_tag}_after_timing.txt
@@ -288,11 +353,13 @@ set added [lmap inst [$block getInsts] {
   set inst
 }]
 puts "eco: [llength $added] cells added"
+# A sized driver is placed and routed again as a new cell is.
+lappend added {*}$eco_clock_moved
 
 # placement and routing of the added cells
 # Every other cell is locked, so that legalisation moves only the new ones, and only the
-# nets of the new cells lose their wires.
-if {[llength $added]} {
+# nets of the new cells lose their wires, with the clock nets whose pads were taken out.
+if {[llength $added] || [dict size $eco_clock_nets]} {
   foreach inst [$block getInsts] {
     if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -312,6 +379,9 @@ if {[llength $added]} {
         dict set nets [$net getName] $net
       }
     }
+  }
+  dict for {name net} $eco_clock_nets {
+    dict set nets $name $net
   }
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -388,7 +458,40 @@ if {[llength $added]} {
   puts "eco: [dict size $nets] nets to route again, $neighbours cells beside the new or swapped ones"
   global_connect
   global_route -end_incremental -congestion_report_file $out/reports/congestion_${eco_tag}.rpt
-  detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  # The router can still stop on an old pin without access point (DRT-1231), on a net that
+  # was not routed again: the rebuilt top's second round stopped so on a scan enable pin after
+  # 7 minutes. The nets of the pins that it names lose their wires, and it runs again, up to
+  # twice more.
+  set route_log $out/logs/${eco_tag}_detail_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $route_log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $out/reports/route_drc.rpt \
+                   -droute_end_iter $detail_route_iterations -verbose 1]} message]} {
+      break
+    }
+    set source [open $route_log]
+    set text [read $source]
+    close $source
+    # The router names a pin as the database does, brackets escaped.
+    set pins [lmap {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set name
+    }]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    foreach name $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+        error "eco: no pin $name, which the router names"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: $name has no access point, net [expr {$net eq "NULL" ? "none" : [$net getName]}] routed again"
+    }
+  }
 } else {
   global_route -end_incremental -congestion_report_file $out/reports/congestion_${eco_tag}.rpt
 }

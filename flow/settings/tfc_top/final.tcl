@@ -36,3 +36,27 @@ set eco_design_repair_options {-slew_margin 5}
 
 # no pins to route again
 set eco_reroute_pins {}
+
+# clock lines on extracted wires (eco_clock.tcl)
+# Each round reads the held lines on its extraction at SS alone; the first takes pads out of a line
+# that is over its limit; the later rounds read the new wires and mend the data paths.
+set eco_clock_round 1
+# A channel keeps 85 ps of hold uncertainty from clk_core to clk_mem at every corner. On the
+# release build's top, read flat without derates, channel 1's clk_mem pin lagged its clk_core
+# pin by 86 ps at SS and 56 ps at FF and its crossings held; channel 2's lagged by 105 and 66
+# ps and missed hold by 15.5 ps at FF. A lag of 70 ps at SS leaves about 8 ps at FF.
+set eco_clock_block_pins {clk_core clk_mem}
+set eco_clock_block_lag_ps 70.0
+# clk_mem_out: the plan's window is 160 to 240 ps at SS and 80 to 120 ps at FF. Its line has
+# one pad, and its port driver is a BUFx2, which took 49 ps at SS into the port's load.
+set eco_clock_forwarded {clk_mem_out {clock clk_mem ports m_axi_* min 170.0 driver BUFx12_ASAP7_75t_L}}
+# A pad taken out of a line, or added, is counted at 22 ps at SS: the rebuilt top's first
+# round took out 8 pads, which gave 21.8 to 25.7 ps each.
+set eco_clock_pad_ps 22.0
+# The banks are aimed 20 ps ahead of the flops' target by the tree stage, which reads them at
+# their last buffer. Read at the pin on the routed wires, the banks lagged the top's flops'
+# mean by 53 to 59 ps (banks 0 to 2) and 70 to 77 ps (banks 3 to 7) at SS, and bank 4 set
+# clk_core's skew (102.1 ps against 100, flat). One pad (about 25 ps) out of each of the
+# later five keeps the bank inputs' setup margin: the routed top's worst bank input kept 40 ps
+# at SS, behind the hold cells that the late banks had needed.
+set eco_clock_macro_pins {clk clk_core 60.0}
