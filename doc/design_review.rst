@@ -48,17 +48,17 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
      - A divider flop costs 96 to 115 ps at SS. Matching clk_core to it and adding 300 ps of trunk and 250 ps in the channel gives at least 646 ps against 595 ps, and a ÷4 cascaded from clk_mem adds another flop to clk_reg.
      - serious
      - The ÷4 is clocked from clk_core, and clk_core is delayed only as far as the 80 ps crossing limit needs, which leaves about 460 ps below the clock cluster.
-     - the clock report's insertion delay and crossing skew at SS and FF, read flat; on the third routed top (d2ece5f) clk_core's insertion is 589.0 ps at SS, and crossing skew stays open at 113.5 ps
+     - the clock report's insertion delay and crossing skew at SS and FF, read flat; closed by the top rebuilt with the ECO's clock step (run record, Top clock lines read at one corner after routing), where clk_core's insertion is 567.0 ps at SS and every crossing is within 80 ps at SS and FF (79.6 ps at most)
    * - R8
      - A trunk that reaches the channels' clock pins, the banks and the top's flops at equal delay leaves the channels' flops 250 ps behind, through the channel's tree, against a 100 ps skew limit. About 50 inputs of each channel from the top then need hold padding at FF.
      - serious
      - Top flops, SRAM clock pins and channel flops share one leaf target, and each channel's clock pins are reached earlier by its own insertion delay.
-     - the clock report's skew read flat, flat hold timing at FF; on the third routed top (d2ece5f) clk_core's skew is 80.8 ps at SS and 104.3 ps at FF, and flat hold at FF stays open
+     - the clock report's skew read flat, flat hold timing at FF; closed by the top rebuilt with the ECO's clock step (run record, Top clock lines read at one corner after routing), where clk_core's skew is 92.1 ps at SS and 94.8 ps at FF and flat hold is met in both modes at SS and FF
    * - R9
      - One SRAM at 5 mW over 16.7 × 84 µm is 3.6 W/mm². Scaled from a grid at 1.6 W/mm², the SRAM row drops 2.2 to 2.9%, above a top share of 2%, while a channel's own drop is about 0.2%.
      - moderate
      - The 3% limit is shared as 2.5% for the top and 0.5% for the channel, with denser straps over the SRAM row and the top fed at a 40 µm pitch on M9.
-     - signoff's ir check at both levels; the channel's closed at 0.36% by its signed-off run (dc35081)
+     - signoff's ir check at both levels; closed by the whole runs of release 1.0 (top 2.06% on VDD with the channels' power, channel 0.34%)
    * - R10
      - The scan swap grows each of about 2,000 flops from 0.292 to 0.365 µm². An outline sized from the synthesized area then starts placement at 65 to 68% and reaches 70 to 84% by routing.
      - moderate
@@ -93,12 +93,12 @@ Every fix below is part of the plan, the interface chapter or the microarchitect
      - The arrival of ``clk_mem_out`` at its port was not tied to the clock at the AXI registers, so the bridge could be clocked early or late by the whole difference, and the 1.0 ns budgets would not hold on its side. ``clk_reg_out`` had the same gap.
      - moderate
      - The plan states an advance of each forwarded clock over the mean clock arrival at its interface's registers, with a window at SS and FF (plan, Forwarded clocks). The integration notes give the bridge and fabric clock delay that aligns both sides. The top's tree drives each forwarded port on a line padded to the advance.
-     - the clock report's forwarded-clock advances at SS and FF; on the third routed top (d2ece5f) each port has one driver, ``clk_reg_out`` is within its window (175.1 ps at SS, 92.8 ps at FF) and ``clk_mem_out`` stays open (133.4 ps and 61.1 ps)
+     - the clock report's forwarded-clock advances at SS and FF; on the top rebuilt with the ECO's clock step (run record, Top clock lines read at one corner after routing) each port has one driver, ``clk_reg_out`` is within its window (148.1 ps at SS, 77.2 ps at FF) and ``clk_mem_out`` stays open (158.0 ps and 78.8 ps, against 160 and 80)
 
 Clock tree review
 -----------------
 
-The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6. The clock structure was changed again after the third routed top (the first buffer of each line beside the cluster, SLVT divider flops, inverters and root muxes, each forwarded port's line counted to its clock's floor, and 85 ps of hold uncertainty from clk_core to clk_mem in the channel). The changed plan was reviewed against the requirements alone, which gave U1 to U8. The clock structure was changed a third time after the fourth routed top (a chain of five SLVT buffers on the scan clock's way to the divided clocks' root muxes, which builds the fix that T6 left out on the divided clocks' side, a buffer at the end of each channel line with segments up to 135 µm, and a leaf reach of 25 µm). The changed plan was reviewed against the requirements alone, which gave V1 to V4.
+The clock structure was changed after the second routed top (held sinks on lines, M6 and M7 for the tree's inner nets and lines, far register groups and late leaves on lines of their own, banks clocked ahead of the target, an SLVT tree in the channel). The changed plan was reviewed against the requirements alone in the same way, which gave T1 to T6. The clock structure was changed again after the third routed top (the first buffer of each line beside the cluster, SLVT divider flops, inverters and root muxes, each forwarded port's line counted to its clock's floor, and 85 ps of hold uncertainty from clk_core to clk_mem in the channel). The changed plan was reviewed against the requirements alone, which gave U1 to U8. The clock structure was changed a third time after the fourth routed top (a chain of five SLVT buffers on the scan clock's way to the divided clocks' root muxes, which builds the fix that T6 left out on the divided clocks' side, a buffer at the end of each channel line with segments up to 135 µm, and a leaf reach of 25 µm). The changed plan was reviewed against the requirements alone, which gave V1 to V4. The ECO stage then got a clock step, which reads the held lines again after routing at the slow corner alone and takes delay buffers out of lines over their limits. The plan with that step was reviewed against the requirements alone, which gave W1 to W6.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +192,42 @@ The clock structure was changed after the second routed top (held sinks on lines
    * - V3
      - The routed clk_mem mean drifted 52 ps later than the tree stage's estimate on the fourth top, against 10 ps for clk_core, which leaves about 14 ps of the 80 ps crossing limit for local mismatch. None of the changes addresses the drift.
      - serious
-     - Not built in this round. Padding again on global-route parasitics is the next step. The clock report fails on crossing skew over 80 ps at SS or FF.
-     - open, the clock report of the release run
+     - The drift has two causes. The tree stage's two-corner session reads the divided clocks early at SS, and the routed lines differ from the placement estimate. The ECO stage now reads the held lines on the routed extraction at the slow corner alone and takes delay buffers out of lines over their limits. The tree stage still reads in two corners.
+     - the clock report's crossing skew on the top rebuilt with the ECO's clock step (run record, Top clock lines read at one corner after routing): -63.5 and 79.6 ps at SS, -36.4 and -46.0 ps at FF
    * - V4
      - The chain matches the divider to within 3 ps at SS and FF, so a clk_mem-to-clk_core path that func leaves with 1 ps of hold can fail in shift by 2 ps at FF. The chain must also stand for the inverter behind each divider flop.
      - minor
      - Both modes are repaired for hold together after the tree, at global route and in the ECO stage. The chain was measured from the divider flop's clock pin to the mux inputs, the inverter included, as the mean of the mem and reg muxes.
      - sign-off's hold in shift at SS, TT and FF
+   * - W1
+     - The tree stage's misreading of the divider makes every clk_mem and clk_reg sink late against clk_core, not only the held lines, and the step corrects only the lines. The top's own clk_mem registers keep their late padding, so a crossing such as ``mem_rst`` into the channels' clk_core registers can exceed 80 ps once the local mismatch passes 28 ps.
+     - serious
+     - Kept for this round. The fix at the cause is to read the lines and targets in the tree stage at the slow corner alone, which needs the top rebuilt from its tree stage. The crossing from ``block_reset`` to ``mem_rst`` is the worst core-to-mem crossing after the step.
+     - the clock report's crossing skew on the rebuilt top: core to mem -63.5 ps at SS and -36.4 ps at FF, worst at ``mem_rst_reg``
+   * - W2
+     - Channel 3's clk_mem line has no delay buffer, so the fallback would delay its clk_core line, whose reach sets clk_core's target, and raise clk_core's insertion.
+     - serious
+     - Read on the routed lines, channel 3's lag is 66.8 ps, under the 70 ps limit, so its lines stay as they were. The fallback padded channel 2's clk_core line (101.5 to 51.0 ps of lag), whose reach is not the latest.
+     - the clock report's clk_core insertion at SS on the rebuilt top, 567.0 ps against 595
+   * - W3
+     - A bank may lag the top's flops' mean by up to 60 ps, more than the 50 ps skew share of the top's tree, so a bank and an early channel flop can be 110 ps apart.
+     - moderate
+     - The limit takes out one buffer from each of the five latest banks, which were 70 to 77 ps behind. Skew within clk_core is judged flat with the channels' flops included.
+     - the clock report's clk_core skew on the rebuilt top, 92.1 ps at SS and 94.8 ps at FF
+   * - W4
+     - The bank limit does not follow from the read path. A bank lagging 55 ps, read by a channel whose registers are at the mean, can exceed the 700 ps input budget with the clock derate.
+     - moderate
+     - The step moves banks earlier only, which the read path gains, and the write side loses. Both are judged by flat timing and by sign-off on extracted parasitics.
+     - flat setup on the rebuilt top, +19.9 ps at SS at bank 6's ``addr_in[1]``, and sign-off's setup
+   * - W5
+     - A 70 ps lag at the channel pins is a 30.6 ps root offset inside the channel, which with the 50 ps local share gives 80.6 ps against 80 ps, and the step reads SS only.
+     - minor
+     - Kept. The lags after the step are 51.0 to 66.9 ps at SS, and crossing skew is read flat at both corners.
+     - the clock report's crossing skew at SS and FF on the rebuilt top
+   * - W6
+     - Nothing bounds the lag from below, so a large buffer taken out could leave a channel's mem-to-core hold paths worse than the channel saw alone.
+     - minor
+     - Each buffer is counted at 22 ps at most, so the step takes out the fewest. The lowest lag after it is 51.0 ps (channel 2).
+     - flat hold at SS and FF in both modes on the rebuilt top, +2.7 ps at least
 
 Checks that came out consistent in the first review: the bank schedule is free of conflicts in every core cycle, the ID loop (AR handshake to the next handshake with the same ID) is exactly 256 clk_mem cycles at 500 ns, so the loop may not grow, a slot is held about 390 of 512 cycles, and the SRAM read path fits (about 240 ps SRAM, 80 ps select and 250 ps wire, in a 700 ps input budget).

@@ -4,9 +4,17 @@ Boomslang-TFC is the tiled-format converter of a mobile application processor's 
 
 ![The routed top](runs/tfc_top_route.png)
 
-The picture is the routed `tfc_top` (420.9 × 210.3 µm) from its GDS, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm) is in `runs/tfc_channel_route.png`.
+The picture is the routed `tfc_top` (420.9 × 210.3 µm) from the GDS of the head's rebuilt top, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm) is in `runs/tfc_channel_route.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records in `runs/`.
+
+## Head: clock lines read after routing
+
+The head's flow (8563929) adds a clock step to the top's ECO stage: each round reads the held clock lines on its extraction at the slow corner alone, and the first round takes delay buffers out of lines that routing left late (record in `runs/tfc_top-clock-lines.rst`). The top was rebuilt from its ECO stage on release 1.0's routed database, with the channel and the top's stages up to routing unchanged. This is not a clean build, and release 1.0 below stays the released one.
+
+- `tfc_top`: SIGNOFF PASS, 29 checks passed, in a whole run with `--record` on the rebuilt views (setup +9.6 ps, hold +2.7 ps at SS and +3.1 ps at FF, 98.55 mW, IR 2.07% on VDD); `runs/signoff.csv` holds its figures. The channel is release 1.0's.
+- Own checks (`make own-checks`): flat timing passes in both modes at SS and FF (setup +19.9 ps, hold +2.7 ps at least), where release 1.0 missed hold in channel 2 by 15.5 ps at FF. The clock report passes 27 of 30 items: insertion, clk_core skew (92.1 ps at SS, 94.8 ps at FF) and every crossing (79.6 ps at most) are met. The SLVT share, the partition's utilization and the scan shift pass.
+- Open: clk_mem skew at SS (128.7 ps against 100, gated write-arbiter registers behind far-register buffers), the `clk_mem_out` advance (158.0 ps at SS and 78.8 ps at FF, against windows from 160 and 80 ps) and the boundary comparison (24.7 ps against 10). The fix at the cause, reading the lines in the tree stage at the slow corner alone and counting the forwarded advance at the port, needs the top rebuilt from its tree stage. Each miss is a row of `signoff/pending`.
 
 ## Release 1.0
 
@@ -26,9 +34,9 @@ The own checks of the release run (`make own-checks`, figures equal to those on 
 - the boundary comparison of flat and abstract timing differs by up to 24.7 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass.
 
-**Open.** The own checks' misses above stay open, each a row of `signoff/pending` with its figure and cause: `flat_timing` (flat hold in channel 2), `clock_report` (skew, crossing skew and the clk_mem_out advance at SS, the advance at FF) and `boundary_timing` (flat against abstract, up to 24.7 ps). Flat hold inside channel 2 is the one for a chip team to weigh: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. Two surviving mutants stay listed (below).
+**Open at release 1.0.** The own checks' misses above were open in release 1.0: flat hold in channel 2, the clock report's skew, crossing skew and clk_mem_out advance, and the boundary comparison. Flat hold inside channel 2 is the one for a chip team to weigh in the released views: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. The head's rebuilt top closes it, and every item of the clock report but clk_mem skew and the clk_mem_out advance (above). Two surviving mutants stay listed (below).
 
-The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`) passed in a clean clone of 2e2b7f1 in 16.8 minutes.
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of 8563929 in 14.5 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
 
@@ -57,7 +65,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, release 1.0 |
 | Top DRC, LVS | pass | pass | top whole run, release 1.0 |
 
-"Release 1.0" is the clean `make signoff RELEASE=1` of 0c2bc10 described above (`runs/release-1.0.rst`), whose flow inputs are those of the head. Own-check figures are from its `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+"Release 1.0" is the clean `make signoff RELEASE=1` of 0c2bc10 described above (`runs/release-1.0.rst`), whose flow inputs are those of 84f12ae. The head's flow differs in the top's ECO stage only, and its figures are in the section above. Own-check figures are from its `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Hand-off views
 
