@@ -180,6 +180,8 @@ module tfc_channel_ctrl (
   assign destination2 = {destination2_high, destination2_low};
 
   // status
+  // a zero-size job is busy for one cycle, so that DONE falls and rises again and the
+  // interrupt sees its end
   assign job_end_seen = busy & (done_toggle != done_seen);
 
   always_ff @(posedge clk_core) begin
@@ -198,10 +200,13 @@ module tfc_channel_ctrl (
         error <= 1'b0;
       end
     end else if (start_request) begin
-      busy <= ~size_zero;
-      done <= size_zero;
+      busy <= 1'b1;
+      done <= 1'b0;
       error <= 1'b0;
       abort <= 1'b0;
+    end else if (busy & size_zero) begin
+      busy <= 1'b0;
+      done <= 1'b1;
     end else if (job_end_seen) begin
       busy <= 1'b0;
       done <= 1'b1;

@@ -13,6 +13,7 @@ module tfc_clock_gen (
   output logic       core_rst,
   output logic       mem_rst,
   output logic       reg_rst,
+  output logic       reg_rst_next,
   output logic [2:0] core_phase
 );
 
@@ -94,8 +95,10 @@ module tfc_clock_gen (
     mem_rst <= mem_req | block_reset;
   end
 
+  assign reg_rst_next = reg_req | block_reset;
+
   always_ff @(posedge clk_reg) begin
-    reg_rst <= reg_req | block_reset;
+    reg_rst <= reg_rst_next;
   end
 
   // core phase

@@ -2,6 +2,7 @@ module tfc_reg_block (
   input  logic             clk_reg,
   input  logic             clk_core,
   input  logic             reg_rst,
+  input  logic             reg_rst_next,
   input  logic             core_rst,
   input  logic             reg_req,
   input  logic             reg_write,
@@ -129,22 +130,27 @@ module tfc_reg_block (
     if (reg_rst) begin
       irq_status <= 4'h0;
       irq_enable <= 4'h0;
-      irq_q <= 1'b0;
       done_seen <= 4'h0;
     end else begin
       irq_status <= (irq_status & ~status_clear) | status_set;
       if (enable_write) begin
         irq_enable <= reg_wdata[3:0];
       end
-      irq_q <= |(irq_status & irq_enable);
       done_seen <= done_toggle;
     end
   end
 
-  // no output of the port is active while the register domain is in reset
+  // reg_irq is sampled on a foreign clock, so it comes straight from its flop. the flop
+  // takes the reset request, and falls at the edge at which reg_rst rises.
+  always_ff @(posedge clk_reg) begin
+    irq_q <= !reg_rst_next && |(irq_status & irq_enable);
+  end
+
+  assign reg_irq = irq_q;
+
+  // no other output of the port is active while the register domain is in reset
   assign reg_ack = ack_q && !reg_rst;
   assign reg_rdata = rdata_q & {32{!reg_rst}};
-  assign reg_irq = irq_q && !reg_rst;
 
   // channel access, clk_core
   assign core_side_rst = core_rst || reg_rst;

@@ -55,6 +55,7 @@ module tfc_top (
   logic                core_rst;
   logic                mem_rst;
   logic                reg_rst;
+  logic                reg_rst_next;
   logic [2:0]          core_phase;
 
   // register bus
@@ -122,6 +123,7 @@ module tfc_top (
     .core_rst   (core_rst),
     .mem_rst    (mem_rst),
     .reg_rst    (reg_rst),
+    .reg_rst_next(reg_rst_next),
     .core_phase (core_phase)
   );
 
@@ -129,6 +131,7 @@ module tfc_top (
     .clk_reg  (clk_reg_root),
     .clk_core (clk_core_root),
     .reg_rst  (reg_rst),
+    .reg_rst_next(reg_rst_next),
     .core_rst (core_rst),
     .reg_req  (reg_req),
     .reg_write(reg_write),
