@@ -64,7 +64,9 @@ The reset inputs are asynchronous and active low, and may be asserted and releas
 Reset          Minimum low time   Effect of this reset alone                                     Must also reset
 ============== ================== ============================================================== =================================================
 ``rst_core_n`` 16 clk_core cycles the whole block, every register included, and both forwarded    the AXI bridge, because a core reset ends the block's AXI transactions and stops ``clk_mem_out``
-                                  clocks stop low
+                                  clocks stop low. The stop can shorten the last
+                                  high phase of ``clk_reg_out`` to one clk_core
+                                  cycle.
 ``rst_mem_n``  4 clk_mem cycles   outstanding AXI reads and writes are dropped, and every busy   the AXI bridge, as the AXI interface reset
                                   channel ends its job with ABORT set and keeps its registers
 ``rst_reg_n``  4 clk_reg cycles   the register port, IRQ_STATUS and IRQ_ENABLE, while jobs go on nothing outside the block

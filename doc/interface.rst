@@ -89,14 +89,14 @@ The register port is a four-phase request/acknowledge handshake sampled on the r
 1. The fabric raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid. These must stay unchanged until ``reg_ack`` is seen high.
 2. The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The fabric lowers ``reg_req``.
-4. The block lowers ``reg_ack`` after it has sampled ``reg_req`` low. A new request may be raised in the cycle after ``reg_ack`` is seen low.
+4. The block lowers ``reg_ack`` at the clk_reg edge at which it samples ``reg_req`` low. A new request may be raised in the cycle after ``reg_ack`` is seen low.
 
-``reg_ack`` rises at most 16 clk_reg cycles after ``reg_req``. ``reg_rdata`` is 0 while ``reg_ack`` is 0. A request raised while the register domain is in reset is held by the fabric and served after the reset ends.
+``reg_ack`` rises at most 16 clk_reg cycles after ``reg_req``. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and after a write. A request raised while the register domain is in reset is held by the fabric and served after the reset ends.
 
 Register map
 ------------
 
-``reg_addr[5:4]`` selects a channel for addresses 0x00 to 0x3F, and ``reg_addr[3:0]`` selects the channel register. Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Every register resets to 0.
+``reg_addr[5:4]`` selects a channel for addresses 0x00 to 0x3F, and ``reg_addr[3:0]`` selects the channel register. Addresses are word addresses. Unlisted addresses, and bits outside the listed fields, read 0 and ignore writes. Every register resets to 0.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ Offset Name       Access Fields
 0x41   IRQ_ENABLE R/W    [3:0] interrupt enable for each channel
 ====== ========== ====== ==========================================================================
 
-IRQ_STATUS bit c is set in the clk_reg cycle in which the DONE bit of channel c is seen rising. ``reg_irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE are both set. A clear by write and a new rise of DONE in the same cycle leave the bit set.
+IRQ_STATUS bit c is set at most 2 clk_reg cycles after the DONE bit of channel c rises. ``reg_irq`` is a register. It is 1 from the clk_reg cycle after any bit of IRQ_STATUS and IRQ_ENABLE are both set until the cycle after none is. A clear by write and a new rise of DONE in the same cycle leave the bit set.
 
 Surfaces
 --------
@@ -136,7 +136,7 @@ Surfaces
 Source
 ~~~~~~
 
-A source surface of W by H tiles is stored tile after tile in row-major tile order. Tile (tx, ty) starts at ``SRC + (ty * W + tx) * 2048``, and its row r (0 to 31) occupies the 64 bytes at offset ``r * 64`` within the tile. SRC must be 2 KB aligned. W and H range from 1 to 4095. A job with W or H equal to 0 ends at once with DONE set and makes no memory access.
+A source surface of W by H tiles is stored tile after tile in row-major tile order. Tile (tx, ty) starts at ``SRC + (ty * W + tx) * 2048``, and its row r (0 to 31) occupies the 64 bytes at offset ``r * 64`` within the tile. SRC must be 2 KB aligned. W and H range from 1 to 4095. A job with W or H equal to 0 ends with DONE set and makes no memory access. A STATUS read after its START write returns DONE.
 
 Sample formats
 ~~~~~~~~~~~~~~
@@ -172,17 +172,17 @@ Memory traffic
 Reads
 ~~~~~
 
-Each tile is read as 8 bursts of 4 beats, one for each group of 4 rows. A burst carries one ARID, which is not used again before the burst's last beat has been accepted. Up to 64 bursts are outstanding. R beats of different IDs may arrive in any order and interleaved, and the block accepts an R beat in every cycle (``m_axi_rready`` is 1). A burst whose beats carry an error response is still converted as returned and sets ERROR.
+Each tile is read as 8 bursts of 4 beats, one for each group of 4 rows. A burst carries one ARID, which is not used again before the burst's last beat has been accepted. Up to 64 bursts are outstanding. R beats of different IDs may arrive in any order and interleaved, and the block accepts an R beat in every cycle (``m_axi_rready`` is 1). A burst whose beats carry an error response is still converted as returned, and the job ends with ERROR set.
 
 Writes
 ~~~~~~
 
-Every write is a single 64-byte beat (AWLEN = 0) with AWID equal to the channel number. Its strobes mark exactly the destination bytes that the tile row writes in that beat. A tile row whose run does not fill whole beats writes partial beats, and the bytes of a beat that belong to the neighbouring tile are written by that tile's own beat. Within one channel, beats leave in the order tile, row, plane 0 then plane 1, and ascending address. AW and W of a beat may be accepted in either order or together. The block sends at most one AW and one W beat per clk_mem cycle and accepts a B response in every cycle out of reset. A B response with an error sets ERROR.
+Every write is a single 64-byte beat (AWLEN = 0) with AWID equal to the channel number. Its strobes mark exactly the destination bytes that the tile row writes in that beat. A tile row whose run does not fill whole beats writes partial beats, and the bytes of a beat that belong to the neighbouring tile are written by that tile's own beat. Within one channel, beats leave in the order tile, row, plane 0 then plane 1, and ascending address. AW and W of a beat may be accepted in either order or together. The block sends at most one AW and one W beat per clk_mem cycle and accepts a B response in every cycle out of reset. A channel has at most 1,021 writes awaiting a B response and issues more as responses arrive. A B response with an error makes the job end with ERROR set.
 
 Job end
 ~~~~~~~
 
-A job ends when every beat of the surface has been written and a B response has been received for each. DONE is then set and BUSY cleared in the same cycle. ERROR is set no later than DONE.
+A job ends when every beat of the surface has been written and a B response has been received for each. DONE is set and BUSY cleared in the same cycle, at most 3 clk_mem cycles after the last B response is accepted. ERROR is set with DONE. A job ended by ABORT leaves ERROR at 0.
 
 Ordering and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -193,9 +193,9 @@ Case                                           Outcome
 two channels write the same destination byte   the order between channels is free; the byte ends with one channel's value
 two beats of one tile row share an address     the strobes are disjoint; their order is free
 a register write to a busy channel             ignored, acknowledged normally
-a START against a memory domain reset          a START accepted while the memory domain is in reset stores the mode bits, clears DONE and ERROR, sets ABORT and leaves BUSY at 0
+a START against a memory domain reset          a START accepted while the memory domain is in reset stores the mode bits, clears DONE and ERROR, sets ABORT and leaves BUSY at 0, also when W or H is 0
 a fill notice against a read of the same slot  cannot happen: a slot is read only after its fill notice, and refilled only after it is released
-an error response in the middle of a tile      the data is converted as returned, the job goes on, ERROR is set, then DONE
+an error response in the middle of a tile      the data is converted as returned, the job goes on, and ERROR is set with DONE
 a register read of STATUS in the cycle of DONE either the old or the new value is returned
 a memory reset in the cycle of the job end      the job ends with ABORT set and DONE clear
 ============================================== ===================================================================================
@@ -213,11 +213,11 @@ rst_mem_n      4 clk_mem cycles    AXI side: outstanding reads and writes are dr
 rst_reg_n      4 clk_reg cycles    register port and IRQ_STATUS and IRQ_ENABLE; jobs and channel registers are kept
 ============== =================== ================================================================================================
 
-A core reset first resets the memory and register domains with their clocks running, then stops ``clk_mem`` and ``clk_reg``, and on release restarts them and holds every domain in reset for 12 more clk_core cycles. The block is fully out of reset at most 20 clk_core cycles after ``rst_core_n`` rises, at most 4 clk_mem cycles after ``rst_mem_n`` rises, and at most 4 clk_reg cycles after ``rst_reg_n`` rises. ``rst_mem_n`` and ``rst_reg_n`` take effect at most 4 cycles of their domain's clock after the input falls. After ``rst_core_n`` falls, the AXI port is in reset within 6 clk_core cycles and the register port within 8.
+A core reset first resets the memory and register domains with their clocks running, then stops ``clk_mem`` and ``clk_reg``, and on release restarts them and holds every domain in reset for 12 more clk_core cycles. The stop can shorten the last high phase of ``clk_reg_out`` to one clk_core cycle. The block is fully out of reset at most 20 clk_core cycles after ``rst_core_n`` rises, at most 4 clk_mem cycles after ``rst_mem_n`` rises, and at most 4 clk_reg cycles after ``rst_reg_n`` rises. ``rst_mem_n`` and ``rst_reg_n`` take effect at most 4 cycles of their domain's clock after the input falls. After ``rst_core_n`` falls, the AXI port is in reset within 6 clk_core cycles and the register port within 8.
 
 ``rst_mem_n`` is the AXI interface reset. The bridge must be reset with it, and with ``rst_core_n``, which stops ``clk_mem_out``. A channel whose job is ended by a memory reset keeps its registers. A register-domain reset raises no interrupt for a job that finished while it was held.
 
 Throughput
 ----------
 
-In pass-through (UNPACK = 0, SPLIT = 0) with all four channels busy, the block accepts one R beat in every clk_mem cycle at read latencies up to 500 ns, provided that AR, AW and W are accepted at once and every burst returns its four beats in consecutive cycles. This is measured over a steady window that starts at the 512th accepted R beat and ends 512 beats before the last, as 1000 times the R beats accepted in the window divided by its clk_mem cycles. The unpack and split modes write more bytes than they read and are limited by the write port.
+In pass-through (UNPACK = 0, SPLIT = 0) with all four channels busy, the block accepts one R beat in every clk_mem cycle at read latencies up to 500 ns, provided that AR, AW and W are accepted at once and every burst returns its four beats in consecutive cycles. The four jobs are programmed first and then started by consecutive register writes. The rate is measured over a steady window that starts at the 512th accepted R beat and ends 512 beats before the last, as 1000 times the R beats accepted in the window divided by its clk_mem cycles. The unpack and split modes write more bytes than they read and are limited by the write port.

@@ -54,7 +54,7 @@ Indices are mod 4. A word address is {slot[3:0], row[4:0], word[1:0]}, the bank 
 
 ``tfc_strip_buffer`` holds 8 ``tfc_sram_256x128`` banks. A bank is enabled by the fill writer's write or the crossbar's read, never both (an assertion checks it), and takes the fill address when writing.
 
-``tfc_bank_crossbar`` (clk_core) has a row reader for each channel. In the core cycle before the channel's read edge, an idle row reader takes ``bank_ren``, ``bank_rslot`` and ``bank_rrow`` into its register. It then reads the row's four words at the channel's next four read edges, one word each, in the order the schedule gives. At each read edge it registers a one-hot select of the bank, ``bank_rvalid`` and ``bank_rword``, so that ``bank_rdata`` in the following core cycle is the SRAM output through an 8:1 AND-OR select. A channel sees its four words two core cycles apart and may change its request in the cycle after the first of them arrives; the row reader takes no new request for 7 core cycles after taking one.
+``tfc_bank_crossbar`` (clk_core) has a row reader for each channel. In the core cycle before the channel's read edge, an idle row reader takes ``bank_ren``, ``bank_rslot`` and ``bank_rrow`` into its register. It then reads the row's four words at the channel's next four read edges, one word each, in the order the schedule gives. At each read edge it registers a one-hot select of the bank, ``bank_rvalid`` and ``bank_rword``, so that ``bank_rdata`` in the following core cycle is the SRAM output through an 8:1 AND-OR select. ``bank_rvalid`` is 1 for the one core cycle after each read edge. A channel sees its four words two core cycles apart and may change its request in the cycle after the first of them arrives; the row reader takes no new request for 7 core cycles after taking one. A memory reset drops the row in flight.
 
 Channel
 -------
@@ -73,7 +73,7 @@ Configuration writes arrive as a one-cycle ``cfg_write`` pulse with ``cfg_addr``
 Write path
 ----------
 
-``tfc_write_arbiter`` (clk_mem) is a two-level round-robin tree. Its first stages take channels 0 and 1, and 2 and 3, and its last stage joins them. Every stage is a registered 2:1 round-robin with a two-entry skid buffer, so that ``wr_ready`` and each stage's ready come from flops, and it passes one beat a cycle. A beat is accepted from a channel at an edge where ``wr_valid`` and ``wr_ready`` are both 1. The last stage feeds separate AW and W output registers, and a beat leaves the tree only when both can take it. B responses are registered and returned as a one-cycle ``wrsp_valid`` to the channel named by BID, with ``wrsp_error = bresp[1]``.
+``tfc_write_arbiter`` (clk_mem) is a two-level round-robin tree. Its first stages take channels 0 and 1, and 2 and 3, and its last stage joins them. Every stage is a registered 2:1 round-robin with a two-entry skid buffer, so that ``wr_ready`` and each stage's ready come from flops, and it passes one beat a cycle. A channel holds ``wr_valid`` and its beat until ``wr_ready``, and the beat is accepted at an edge where both are 1. The last stage feeds separate AW and W output registers, and a beat leaves the tree only when both can take it. B responses are registered and returned as a one-cycle ``wrsp_valid`` to the channel named by BID, with ``wrsp_error = bresp[1]``.
 
 Register block
 --------------

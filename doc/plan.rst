@@ -67,7 +67,7 @@ r + 13 ``block_reset`` is 0 once ``hold`` has emptied
 r + 14 ``core_rst``, ``mem_rst`` and ``reg_rst`` fall at the same edge, 12 core cycles after the restart
 ====== =================================================================================================
 
-During the release the memory domain takes 6 edges and the register domain 3 edges in reset. The block is out of reset at most 3 + 14 = 17 core edges after ``rst_core_n`` rises, within the 20 that the interface states. The dividers stop at edge 13 while the input is still low if the input is held low for 13 core cycles. Rounded up to whole clk_reg cycles, this gives the minimum of 16 clk_core cycles. A shorter pulse still resets the whole block, with the clocks running throughout. A memory or register reset alone passes the synchronizer (3 edges) and the domain's reset flop (1 edge), so it takes effect within 4 cycles of its clock and needs a minimum low time of 4 of those cycles. clk_core must run during every reset.
+During the release the memory domain takes 6 edges and the register domain 3 edges in reset. The block is out of reset at most 3 + 14 = 17 core edges after ``rst_core_n`` rises, within the 20 that the interface states. The dividers stop at edge 13 while the input is still low if the input is held low for 13 core cycles. Rounded up to whole clk_reg cycles, this gives the minimum of 16 clk_core cycles. A shorter pulse resets the three domains with the clocks running but leaves ``core_phase`` as it was, because the counter is set only while ``div_clear`` is 1. It is random after power-on, so a shorter pulse resets the whole block only once a full-length reset has aligned it. A memory or register reset alone passes the synchronizer (3 edges) and the domain's reset flop (1 edge), so it takes effect within 4 cycles of its clock and needs a minimum low time of 4 of those cycles. clk_core must run during every reset.
 
 Units
 -----
@@ -147,7 +147,7 @@ Ports                                                             Clock    Outsi
 ================================================================= ======== =========== ============================================================================================================================
 ``bank_rdata``, ``bank_rvalid``, ``bank_rword``                   clk_core 0.70 ns in  the read path below uses 570 ps, and 270 ps are left into the input register
 ``bank_ren``, ``bank_rslot``, ``bank_rrow``                       clk_core 0.50 ns out the wire up to the row reader under the banks and its capture, with 500 ps left from the request register
-``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``core_rst``          clk_core 0.60 ns in  up to 430 µm of buffered wire from the west edge to channel 3 with four loads, with 400 ps left for decode and reset fan-out
+``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``core_rst``          clk_core 0.50 ns in  up to 430 µm of buffered wire from the west edge to channel 3 with four loads, with 500 ps left for decode and reset fan-out
 ``cfg_rdata``, ``cfg_done``                                       clk_core 0.60 ns out the same wire back to the read select in the register block
 ``fetch_ready``, ``fill_*``, ``wr_ready``, ``wrsp_*``             clk_mem  1.00 ns in  from flops up to about 600 µm away (the response register in the north-east to channel 0)
 ``fetch_valid``, ``fetch_addr``, ``fetch_slot``, ``wr_*`` outputs clk_mem  1.50 ns out launched from flops at the pins in 500 ps, then the wire to the requester or the first arbiter stage
