@@ -265,5 +265,5 @@ RELEASE=1`` ended at 20:40, after 5 hours 26 minutes, with exit 2 from the three
    handoff: 30 views in build/handoff, listed in build/handoff/MANIFEST.txt
    make: *** [Makefile:40: signoff] Error 2
 
-Release 1.0 is this run: both levels signed off with the release bars, the own checks' misses
-open.
+Release 1.0 is this run. Both levels' commands gave SIGNOFF PASS with the release bars, but
+three own checks failed, so release 1.0 is not signed off.

@@ -18,7 +18,9 @@ The head's flow (8563929) adds a clock step to the top's ECO stage: each round r
 
 ## Release 1.0
 
-**Both levels are signed off, and release 1.0 is made.** One `make signoff RELEASE=1` ran from 15:13 to 20:40 in a new clone of 0c2bc10 with an empty build folder: both levels to GDS, the command at both levels with the release bars (`--release`, which also compares each run's figures with `runs/signoff.csv`), the own checks, the four-state run and the hand-off views. The clone was brought forward to ad5e9b4 before the top's command started; the commits between change only `runs/`, `README.md`, `doc/` and the own rows of `signoff/pending`, none of which a flow stage reads (record in `runs/release-1.0.rst`).
+**Neither release 1.0 nor the head is signed off.** Both levels' commands give SIGNOFF PASS, but own checks miss. Release 1.0 missed flat timing, the clock report and the boundary comparison. The head still misses the clock report (clk_mem skew and the `clk_mem_out` advance) and the boundary comparison, the rows of `signoff/pending`.
+
+One `make signoff RELEASE=1` ran from 15:13 to 20:40 in a new clone of 0c2bc10 with an empty build folder: both levels to GDS, the command at both levels with the release bars (`--release`, which also compares each run's figures with `runs/signoff.csv`), the own checks, the four-state run and the hand-off views. The clone was brought forward to ad5e9b4 before the top's command started; the commits between change only `runs/`, `README.md`, `doc/` and the own rows of `signoff/pending`, none of which a flow stage reads (record in `runs/release-1.0.rst`).
 
 The target ended after 5 hours 26 minutes with exit 2, because three own checks miss (below); both levels' commands, the four-state run, the other own checks and the hand-off passed.
 
