@@ -50,6 +50,7 @@ Records
 - ``tfc_top-eco-rounds.rst``: why the ECO passed an input that sign-off read 2.35 ps short, the ECO in rounds, and the top signed off.
 - ``release-1.0.rst``: the scan clock legs and other changes, the clean build of 7851b27 (channel signed off, top short by one hold endpoint), and release 1.0: one clean ``make signoff RELEASE=1`` of 0c2bc10, with SIGNOFF PASS at both levels under the release bars and three own checks failing, so not signed off.
 - ``tfc_top-clock-lines.rst``: why the routed clock lines missed the tree stage's targets (the two-corner session's divider reading, the routed wires, the banks' last wire), the ECO's clock step, and the rebuilt top's own checks.
+- ``four-state-traffic.rst``: the four-state run's clock gate models, its register accesses and job, and the two ID outputs unknown from reset.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the main figures of the recorded whole runs, which the record check compares.
 

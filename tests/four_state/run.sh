@@ -1,7 +1,8 @@
 #!/bin/bash
-# Power-on simulation in four-state logic: after the minimum reset no control
-# output of tfc_top may be X or Z. RTL_DIR and WORK_DIR may be overridden.
-set -u
+# Power-on simulation in four-state logic: from the end of the minimum reset,
+# through register accesses and a one-tile job to DONE, no control output of
+# tfc_top may be X or Z. RTL_DIR and WORK_DIR may be overridden.
+set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
@@ -40,20 +41,25 @@ for file in "$platform"/stdcell/asap7sc7p5t_INVBUF_*.v; do
 done
 
 # Icarus does not parse the kit's specify blocks, so they are left out of
-# build copies of the models. The fakeram model ORs each write into the old
-# word, which no SRAM does, so its copy stores the written word.
+# build copies of the models. Their timing checks are the only drivers of the
+# delayed_ pin copies that the cell functions read, so each copy is assigned
+# from its pin instead. The fakeram model ORs each write into the old word,
+# which no SRAM does, so its copy stores the written word.
 mkdir -p "$work_dir/models" || fail "cannot create $work_dir/models"
-stripped=()
+models_used=()
 for file in "$platform/fakeram_256x128.v" "${models[@]}"; do
+  copy=$work_dir/models/$(basename "$file")
+  [ -r "$file" ] || fail "cannot read $file"
   sed -E -e '/^[[:space:]]*specify[[:space:]]*$/,/^[[:space:]]*endspecify/d' \
-    -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' "$file" > "$work_dir/models/$(basename "$file")" ||
-    fail "cannot read $file"
-  stripped+=("$work_dir/models/$(basename "$file")")
+    -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' "$file" |
+    awk -f "$root/tests/four_state/delayed_nets.awk" > "$copy" ||
+    fail "cannot make a functional copy of $file"
+  models_used+=("$copy")
 done
 
 rm -f "$work_dir/four_state.vvp"
 iverilog -g2012 -gno-assertions -s tfc_four_state_tb -o "$work_dir/four_state.vvp" \
-  "$bench" "$rtl_dir"/*.sv "${stripped[@]}" \
+  "$bench" "$rtl_dir"/*.sv "${models_used[@]}" \
   > "$work_dir/compile.log" 2>&1 || { cat "$work_dir/compile.log"; fail "iverilog could not compile the design"; }
 # iverilog can report errors and still exit 0
 if grep -q ': error:' "$work_dir/compile.log" || [ ! -s "$work_dir/four_state.vvp" ]; then
