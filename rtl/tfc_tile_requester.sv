@@ -108,6 +108,7 @@ module tfc_tile_requester (
       issue_valid <= 1'b0;
       issue_group <= 3'd0;
       ar_valid <= 1'b0;
+      ar_id <= 6'd0;
     end else begin
       wait_valid <= wait_valid_next;
       if (issue_take) begin
@@ -120,6 +121,7 @@ module tfc_tile_requester (
       end
       if (ar_load) begin
         ar_valid <= 1'b1;
+        ar_id <= id_pick;
       end else if (m_axi_arready) begin
         ar_valid <= 1'b0;
       end
@@ -139,7 +141,6 @@ module tfc_tile_requester (
     end
     if (ar_load) begin
       ar_addr <= {issue_addr, issue_group};
-      ar_id <= id_pick;
     end
   end
 

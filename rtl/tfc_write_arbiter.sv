@@ -107,9 +107,11 @@ module tfc_write_arbiter (
     if (mem_rst) begin
       aw_valid <= 1'b0;
       w_valid <= 1'b0;
+      aw_id <= 2'd0;
     end else begin
       if (tree_take) begin
         aw_valid <= 1'b1;
+        aw_id <= tree_beat[BEAT_WIDTH+1:BEAT_WIDTH];
       end else if (m_axi_awready) begin
         aw_valid <= 1'b0;
       end
@@ -128,9 +130,8 @@ module tfc_write_arbiter (
     .gclk   (beat_clk)
   );
 
-  // the two source bits on top of the tree's beat name the channel
+  // beat registers, with the two source bits on top of the beat going to aw_id
   always_ff @(posedge beat_clk) begin
-    aw_id <= tree_beat[BEAT_WIDTH+1:BEAT_WIDTH];
     aw_addr <= tree_beat[BEAT_WIDTH-1:576];
     w_strb <= tree_beat[575:512];
     w_data <= tree_beat[511:0];

@@ -21,13 +21,19 @@ The bench now writes and reads back six channel registers and IRQ_ENABLE, runs a
 
 ``m_axi_arid`` is ``ar_id`` in the tile requester, a payload register without reset that loads only with a burst. ``m_axi_awid`` is ``aw_id`` in the write arbiter, loaded through the beat clock gate only when a beat is taken. Both are unknown until the first AR and AW of the job. Every other sampled output was known throughout, and the job ended with STATUS at DONE after 8 AR, 32 W and 32 B.
 
-========================== ============================= =====================================
-Figure                     Before                        After
-========================== ============================= =====================================
-clock gate output          x at every edge               follows CLK while enabled
-samples, outputs           800 of 10, idle only          1710 of 19, accesses and a job
-job                        none                          DONE, 8 AR, 32 W, 32 B
-result                     pass                          fail, m_axi_arid and m_axi_awid
-========================== ============================= =====================================
+Both ID registers now take ``mem_rst`` and load with their valid, ``aw_id`` on the ungated memory clock beside ``aw_valid``. The arbiter's payload registers behind the beat gate are unchanged. On that RTL the run passes:
+
+.. code-block:: text
+
+   FOURSTATE PASS: 1710 samples of 19 control outputs after reset, through register accesses and a job of 8 AR, 32 W and 32 B to DONE
+
+========================== ====================== ================================ ================================
+Figure                     Models before          IDs without reset                IDs reset
+========================== ====================== ================================ ================================
+clock gate output          x at every edge        follows CLK while enabled        follows CLK while enabled
+samples, outputs           800 of 10, idle only   1710 of 19, accesses and a job   1710 of 19, accesses and a job
+job                        none                   DONE, 8 AR, 32 W, 32 B           DONE, 8 AR, 32 W, 32 B
+result                     pass                   fail, m_axi_arid and m_axi_awid  pass
+========================== ====================== ================================ ================================
 
 Outputs are not sampled during the power-on reset or in the first 20 core cycles after it. After power-on the dividers stay unknown until the reset sequencer clears and stops them, so ``mem_rst`` and ``reg_rst`` take a value only at the first divided clock edge after the release (19.0 ns, 2.75 core cycles after it), and the port outputs that they gate are unknown until then.

@@ -47,7 +47,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, whole runs of release 1.0 |
 | Read latency covered | 500 ns | 500 ns | bench `+test=workload`, whole runs of release 1.0 |
 | Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, release 1.0 |
-| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | miss: m_axi_arid and m_axi_awid unknown until the first AR and AW (ID registers without reset) | `make fourstate`, RTL of 00ca1be |
+| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate` |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
 | Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, release 1.0 |
 | Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, release 1.0 |
