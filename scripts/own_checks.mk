@@ -45,7 +45,8 @@ OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
   CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT) REPORTS=$(OWN_REPORTS) JOBS=$(OWN_JOBS) THREADS=$(OWN_THREADS)
 OWN_SHIFT_ENV = TOP_NETLIST=$(OWN_TOP_NETLIST) CHANNEL_NETLIST=$(OWN_CHANNEL_NETLIST) \
   TOP_CHAINS=$(OWN_TOP_CHAINS) CHANNEL_CHAINS=$(OWN_CHANNEL_CHAINS)
-OWN_CHECKS := check-slvt check-utilization check-scan-shift check-flat-timing check-clocks check-boundary
+OWN_CHECKS := check-slvt check-utilization check-scan-shift check-flat-timing check-clocks check-boundary \
+  check-register-outputs
 
 .PHONY: own-checks own-views $(OWN_CHECKS)
 
@@ -59,7 +60,7 @@ own-views:
 	done
 
 ifeq ($(OWN_STAGE)$(OWN_VIEWS_READY),place)
-check-flat-timing check-clocks check-scan-shift: own-views
+check-flat-timing check-clocks check-scan-shift check-register-outputs: own-views
 endif
 
 check-flat-timing:
@@ -89,6 +90,14 @@ check-utilization:
 	START_DB=$(OWN_CHANNEL_START_DB) ROUTED_DB=$(OWN_CHANNEL_DB) ABSTRACT_LEF=$(OWN_CHANNEL_LEF) \
 	  $(OPENROAD_RUN) -threads 1 scripts/partition_utilization.tcl \
 	  | grep --line-buffered '^partition_utilization:' | tee $(OWN_REPORTS)/partition_utilization.txt
+
+# outputs that a foreign clock samples, each straight from a flop
+OWN_REGISTER_OUTPUTS ?= reg_irq
+
+check-register-outputs:
+	@mkdir -p $(OWN_REPORTS)
+	NETLIST=$(OWN_TOP_NETLIST) PORTS="$(OWN_REGISTER_OUTPUTS)" $(STA) -no_init -exit scripts/register_outputs.tcl \
+	  | grep --line-buffered '^register_outputs:' | tee $(OWN_REPORTS)/register_outputs.txt
 
 # the channel alone on its four chains, then the top with all twenty, each channel copy linked
 check-scan-shift:

@@ -1845,6 +1845,7 @@ module tfc_tb;
   task automatic test_regs();
     logic [31:0] values [4][10];
     logic [31:0] data;
+    int base;
     load_suite("small");
     latency_min = 30;
     fabric_linger_max = 4;
@@ -1906,6 +1907,40 @@ module tfc_tb;
     end
     programmed[2] = -1;
     check_interrupts(4'b0110, 4'hf);
+
+    // an empty job started while DONE is still set from a finished job raises its own interrupt
+    base = channel_xor;
+    for (int channel = 0; channel < channel_total; channel++) begin
+      channel_xor = base ^ channel;
+      reg_write_word(IRQ_ENABLE, 32'h1 << channel);
+      run_round('{0}, 10000.0);
+      reg_idle(2);
+      reg_expect(IRQ_STATUS, 32'h1 << channel, "IRQ_STATUS after a one-tile job");
+      irq_expected = 1'b1;
+      irq_exact = 1'b1;
+      reg_idle(3);
+      irq_exact = 1'b0;
+      reg_write_word(IRQ_STATUS, 32'h1 << channel);
+      reg_idle(2);
+      irq_expected = 1'b0;
+      irq_exact = 1'b1;
+      reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared after a one-tile job");
+      irq_exact = 1'b0;
+
+      reg_write_word(channel_register(channel, SIZE), 32'h0001_0000);
+      reg_write_word(channel_register(channel, CTRL), 32'h1);
+      programmed[channel] = -1;
+      reg_expect(channel_register(channel, STATUS), DONE, "STATUS of an empty job after a finished one");
+      reg_expect(IRQ_STATUS, 32'h1 << channel, "IRQ_STATUS of an empty job after a finished one");
+      irq_expected = 1'b1;
+      irq_exact = 1'b1;
+      reg_idle(3);
+      irq_exact = 1'b0;
+      reg_write_word(IRQ_STATUS, 32'h1 << channel);
+    end
+    channel_xor = base;
+    reg_write_word(IRQ_ENABLE, 32'hf);
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after the empty jobs");
 
     // the interrupt bits clear one at a time
     run_round('{0, 1, 2, 3}, 20000.0);
