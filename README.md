@@ -10,7 +10,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Head: clock lines read after routing
 
-The head's flow (8563929) adds a clock step to the top's ECO stage: each round reads the held clock lines on its extraction at the slow corner alone, and the first round takes delay buffers out of lines that routing left late (record in `runs/tfc_top-clock-lines.rst`). The top was rebuilt from its ECO stage on release 1.0's routed database, with the channel and the top's stages up to routing unchanged. This is not a clean build, and release 1.0 below stays the released one.
+The head's flow (8563929) adds a clock step to the top's ECO stage: each round reads the held clock lines on its extraction at the slow corner alone, and the first round takes delay buffers out of lines that routing left late (record in `runs/tfc_top-clock-lines.rst`). The top was rebuilt from its ECO stage on release 1.0's routed database, with the channel and the top's stages up to routing unchanged. This is not a clean build, and release 1.0 below stays the released one. Its layout is of the RTL before the three changes named under RTL freeze, which are not laid out yet.
 
 - `tfc_top`: SIGNOFF PASS, 29 checks passed, in a whole run with `--record` on the rebuilt views (setup +9.6 ps, hold +2.7 ps at SS and +3.1 ps at FF, 98.55 mW, IR 2.07% on VDD); `runs/signoff.csv` holds its figures. The channel is release 1.0's.
 - Own checks (`make own-checks`): flat timing passes in both modes at SS and FF (setup +19.9 ps, hold +2.7 ps at least), where release 1.0 missed hold in channel 2 by 15.5 ps at FF. The clock report passes 27 of 30 items: insertion, clk_core skew (92.1 ps at SS, 94.8 ps at FF) and every crossing (79.6 ps at most) are met. The SLVT share, the partition's utilization and the scan shift pass.
@@ -40,7 +40,7 @@ The own checks of the release run (`make own-checks`, figures equal to those on 
 
 The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of 8563929 in 14.5 minutes.
 
-**RTL freeze.** The RTL (`rtl/`) is frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. None has been made since.
+**RTL freeze.** The RTL (`rtl/`) was frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. Three were made for failing tests: a zero-size job started while DONE was set raised no interrupt (bench `regs`), `reg_irq` passed through a gate with `reg_rst` that could pulse as a reset took effect (`make check-register-outputs`), and the AXI read and write IDs were unknown from reset until the first burst (`make fourstate`). The head's RTL is 72476a7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -79,6 +79,6 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the channel's flow through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and the floorplan and scan check. `make signoff` rebuilds both levels to GDS and runs the command at both levels and the own checks (`make own-checks`: flat timing, the clock and crossing-skew report, SLVT share, the partition's utilization and the scan shift simulation). Other targets: `make cases` (regenerates `tests/cases/` from the reference model), `make model` (Murphi, outside CI), `make fourstate`, `make bench`, `make place-channel`, `make place-top`, `make layout`, `make signoff`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the channel's flow through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and the floorplan and scan check. `make signoff` rebuilds both levels to GDS and runs the command at both levels and the own checks (`make own-checks`: flat timing, the clock and crossing-skew report, the boundary comparison of flat and abstract timing, SLVT share, the partition's utilization, the scan shift simulation, and a check that `reg_irq` is driven by a flop in the final netlist). Other targets: `make cases` (regenerates `tests/cases/` from the reference model), `make model` (Murphi, outside CI), `make fourstate`, `make bench`, `make place-channel`, `make place-top`, `make layout`, `make signoff`.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` (Debian package) for `make model`. `build/` holds every generated file and is not committed.
