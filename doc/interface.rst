@@ -203,7 +203,7 @@ a memory reset in the cycle of the job end      the job ends with ABORT set and 
 Resets
 ------
 
-Each reset input is asynchronous and active low. The block synchronizes it to its own domain and then resets that domain synchronously. While a domain is in reset, none of its ports accepts a transfer: ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` are 0 in memory domain reset, and ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0 in register domain reset.
+Each reset input is asynchronous and active low. The block synchronizes it to its own domain and then resets that domain synchronously. While a domain is in reset, none of its ports accepts a transfer: ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``, ``m_axi_arid`` and ``m_axi_awid`` are 0 in memory domain reset, and ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0 in register domain reset.
 
 ============== =================== ================================================================================================
 Reset          Minimum low time    Effect

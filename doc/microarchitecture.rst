@@ -61,7 +61,7 @@ Channel
 
 The channel's ports are those of the partition table in the plan (Partitions). It has no ``wr_len``, ``wr_last``, ``cfg_busy`` or ``cfg_error``, because every write is one beat and the status is read through ``cfg_rdata``.
 
-- ``tfc_channel_ctrl`` holds the configuration and status registers (clk_core) and the job state (clk_mem): the tile walk in row-major order, the ring of 4 slots with each slot's landed-group mask, the fetch request, the write-response count and the end of the job. The mode, size and pitch are copied into clk_mem registers when a start is seen, so that no clk_mem path starts at a configuration register. A job of width or height 0 ends on clk_core alone. Tiles are read in the order in which they are fetched, so the beat assembler keeps its own tile position and line addresses.
+- ``tfc_channel_ctrl`` holds the configuration and status registers (clk_core) and the job state (clk_mem): the tile walk in row-major order, the ring of 4 slots with each slot's landed-group mask, the fetch request, the write-response count and the end of the job. The mode, size and pitch are copied into clk_mem registers when a start is seen, so that no clk_mem path starts at a configuration register. A job of width or height 0 ends on clk_core alone, with BUSY set for one core cycle, so that DONE falls and rises again and the register block sees the job end. Tiles are read in the order in which they are fetched, so the beat assembler keeps its own tile position and line addresses.
 - ``tfc_bank_reader`` (clk_core) registers ``bank_rvalid``, ``bank_rword`` and ``bank_rdata`` at the pins, requests the rows of the current slot in order as their groups land, assembles each row in one of three row buffers, and releases a slot to the control after the last word of its row 31.
 - ``tfc_unpacker`` (clk_core) converts ``SAMPLES_PER_CYCLE`` samples a cycle from a row buffer: bytes in pass-through, 10-bit samples into 16-bit containers in unpack.
 - ``tfc_chroma_splitter`` (clk_core) sends even samples to plane 0 and odd ones to plane 1 when SPLIT is set, and fills one of two 96-byte output row buffers (plane 0 from byte 0, plane 1 from byte 48).
@@ -78,4 +78,4 @@ Write path
 Register block
 --------------
 
-``tfc_reg_block`` runs the port's handshake on clk_reg and moves each access onto clk_core next to itself with a toggle. The clk_core side drives one ``cfg_write`` pulse (to the addressed channel) with ``cfg_addr`` and ``cfg_wdata`` on shared wires, or for a read holds ``cfg_addr`` and samples the channel's ``cfg_rdata`` two core cycles later, then toggles back. It also holds IRQ_STATUS and IRQ_ENABLE (clk_reg) and samples ``cfg_done`` of each channel.
+``tfc_reg_block`` runs the port's handshake on clk_reg and moves each access onto clk_core next to itself with a toggle. The clk_core side drives one ``cfg_write`` pulse (to the addressed channel) with ``cfg_addr`` and ``cfg_wdata`` on shared wires, or for a read holds ``cfg_addr`` and samples the channel's ``cfg_rdata`` two core cycles later, then toggles back. It also holds IRQ_STATUS and IRQ_ENABLE (clk_reg) and samples ``cfg_done`` of each channel. ``reg_irq`` comes straight from a flop, which takes the register domain's reset request in its D input and therefore falls at the edge at which ``reg_rst`` rises. ``reg_ack`` and ``reg_rdata`` are gated by ``reg_rst``, because they are sampled on clk_reg_out and timed.
