@@ -22,8 +22,23 @@ set eco_hold_buffer_count 0
 set eco_hold_buffer_setup_ps 40
 
 # Registers that sign-off reads short of hold with no swap left get a buffer ahead of
-# their pin, named here for the layout that needs them. None is named for the present layout.
-set eco_hold_pins {}
+# their pin, named here for the layout that needs them. On the present layout the ECO read
+# these write-queue inputs -3.4 to 2.5 ps at FF in func, under its 3 ps margin, with no
+# swap left and over 450 ps of setup, and sign-off read the first two 3.3 and 1.4 ps short
+# and the next two 0.6 ps over.
+set eco_hold_pins {
+  u_write_queue.g_group[3].spare_store[485]_reg/D
+  u_write_queue.g_group[2].spare_store[341]_reg/D
+  u_write_queue.g_group[3].spare_store[483]_reg/D
+  u_write_queue.g_group[0].spare_store[70]_reg/D
+  u_write_queue.g_group[3].spare_store[481]_reg/D
+  u_write_queue.g_group[0].spare_store[115]_reg/D
+  u_write_queue.g_group[1].spare_store[181]_reg/D
+  u_write_queue.g_group[3].spare_store[484]_reg/D
+  u_write_queue.g_group[2].spare_store[329]_reg/D
+  u_write_queue.g_group[3].spare_store[445]_reg/D
+  u_write_queue.g_group[3].spare_store[465]_reg/D
+}
 set eco_pin_hold_buffer BUFx2_ASAP7_75t_R
 
 # Five clock gate enables read 320.4 ps of slew at SS against 320 on the extracted wires,
