@@ -18,6 +18,7 @@ tfc_top_SHIFT_SDC ?= $(CONSTRAINTS_DIR)/tfc_top.shift.sdc
 tfc_top_BLOCKS := tfc_channel
 tfc_channel_ECO := 1
 tfc_top_ECO := 1
+tfc_top_ECO_LAST := 1
 
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_ABSTRACT := $(BUILD_DIR)/tfc_channel/abstract/tfc_channel.lef \
@@ -142,6 +143,24 @@ $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/6_3_eco.odb.stamp
 	  $$(call eco_round,$(1),$$(round),$$(call eco_output,$(1),$$(round))) &&) true; })
 else
 $(1)_ROUTED := $$($(1)_DIR)/6_2_route.odb
+endif
+
+# A level with a last ECO stage runs one more round on the ECO stage's output, which it
+# gives the name that eco.tcl reads as that round's input, and then a pass of threshold
+# voltage swaps (eco_vt.tcl) that reads every endpoint's worst path over all clocks.
+ifeq ($($(1)_ECO_LAST),1)
+$(1)_LAST_ROUND := $$(shell expr $$($(1)_ECO_ROUNDS) + 1)
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/6_4_eco_last.odb,$$($(1)_ROUTE_INPUTS) $$($(1)_DIR)/6_3_eco.odb \
+  flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+  flow/scripts/repair_design.tcl flow/scripts/eco_vt.tcl))
+$$($(1)_DIR)/6_4_eco_last.odb: $$($(1)_DIR)/6_4_eco_last.odb.stamp
+	$$(call run_stage,$$@,eco_last,cp $$($(1)_DIR)/6_3_eco.odb $$($(1)_DIR)/6_3_eco_round$$($(1)_ECO_ROUNDS).odb && \
+	  $$(call eco_round,$(1),$$($(1)_LAST_ROUND),$$($(1)_DIR)/6_4_eco_round.odb) && \
+	  $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) VT_INPUT=$$($(1)_DIR)/6_4_eco_round.odb VT_STEP=parasitics \
+	    $$(OPENROAD_RUN) flow/scripts/eco_vt.tcl && \
+	  $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) VT_INPUT=$$($(1)_DIR)/6_4_eco_round.odb VT_OUTPUT=$$@ \
+	    $$(OPENROAD_RUN) flow/scripts/eco_vt.tcl)
+$(1)_ROUTED := $$($(1)_DIR)/6_4_eco_last.odb
 endif
 
 # The final stage also writes the DEF, the netlist and the extracted parasitics beside the database.
