@@ -154,12 +154,12 @@ $$(eval $$(call stamp_rule,$$($(1)_DIR)/6_4_eco_last.odb,$$($(1)_ROUTE_INPUTS) $
   flow/settings/$(1)/final.tcl $$($(1)_SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
   flow/scripts/repair_design.tcl flow/scripts/eco_vt.tcl))
 $$($(1)_DIR)/6_4_eco_last.odb: $$($(1)_DIR)/6_4_eco_last.odb.stamp
-	$$(call run_stage,$$@,eco_last,cp $$($(1)_DIR)/6_3_eco.odb $$($(1)_DIR)/6_3_eco_round$$($(1)_ECO_ROUNDS).odb && \
+	$$(call run_stage,$$@,eco_last,{ cp $$($(1)_DIR)/6_3_eco.odb $$($(1)_DIR)/6_3_eco_round$$($(1)_ECO_ROUNDS).odb && \
 	  $$(call eco_round,$(1),$$($(1)_LAST_ROUND),$$($(1)_DIR)/6_4_eco_round.odb) && \
 	  $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) VT_INPUT=$$($(1)_DIR)/6_4_eco_round.odb VT_STEP=parasitics \
 	    $$(OPENROAD_RUN) flow/scripts/eco_vt.tcl && \
 	  $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) VT_INPUT=$$($(1)_DIR)/6_4_eco_round.odb VT_OUTPUT=$$@ \
-	    $$(OPENROAD_RUN) flow/scripts/eco_vt.tcl)
+	    $$(OPENROAD_RUN) flow/scripts/eco_vt.tcl; })
 $(1)_ROUTED := $$($(1)_DIR)/6_4_eco_last.odb
 endif
 
