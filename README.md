@@ -4,21 +4,24 @@ Boomslang-TFC is the tiled-format converter of a mobile application processor's 
 
 ![The routed top](runs/tfc_top_route.png)
 
-The picture is the routed `tfc_top` (420.9 × 210.3 µm) from the GDS of the head's rebuilt top, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm) is in `runs/tfc_channel_route.png`.
+The picture is the routed `tfc_top` (420.9 × 210.3 µm) from the GDS of the build of 56c2004 below, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm) of the same build is in `runs/tfc_channel_route.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records in `runs/`.
 
-## Head: clock lines read after routing
+## Head: the RTL mends, rebuilt from synthesis
 
-The head's flow (8563929) adds a clock step to the top's ECO stage: each round reads the held clock lines on its extraction at the slow corner alone, and the first round takes delay buffers out of lines that routing left late (record in `runs/tfc_top-clock-lines.rst`). The top was rebuilt from its ECO stage on release 1.0's routed database, with the channel and the top's stages up to routing unchanged. This is not a clean build, and release 1.0 below stays the released one. Its layout is of the RTL before the three changes named under RTL freeze, which are not laid out yet.
+**The head is not signed off.** Both levels were rebuilt from synthesis in one clone with a build folder that started empty. Its stages ran while the flow was corrected (the channel's ECO three times, the top's last ECO stage added after its ECO stage), each run again because its inputs had changed, so the layout is that of the flow of 56c2004, though not from one uninterrupted `make`. One `make signoff RECORD=1` in that clone of 56c2004 then judged both levels (record in `runs/rtl-mends-build.rst`). The channel's command passes, the top's had not ended when this was written, and three own checks miss. The RTL holds the three mends named under RTL freeze below. The figures in the table below are from this build.
 
-- `tfc_top`: SIGNOFF PASS, 29 checks passed, in a whole run with `--record` on the rebuilt views (setup +9.6 ps, hold +2.7 ps at SS and +3.1 ps at FF, 98.55 mW, IR 2.07% on VDD); `runs/signoff.csv` holds its figures. The channel is release 1.0's.
-- Own checks (`make own-checks`): flat timing passes in both modes at SS and FF (setup +19.9 ps, hold +2.7 ps at least), where release 1.0 missed hold in channel 2 by 15.5 ps at FF. The clock report passes 27 of 30 items: insertion, clk_core skew (92.1 ps at SS, 94.8 ps at FF) and every crossing (79.6 ps at most) are met. The SLVT share, the partition's utilization and the scan shift pass.
-- Open: clk_mem skew at SS (128.7 ps against 100, gated write-arbiter registers behind far-register buffers), the `clk_mem_out` advance (158.0 ps at SS and 78.8 ps at FF, against windows from 160 and 80 ps) and the boundary comparison (24.7 ps against 10). The fix at the cause, reading the lines in the tree stage at the slow corner alone and counting the forwarded advance at the port, needs the top rebuilt from its tree stage. Each miss is a row of `signoff/pending`.
+- `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%). Its new layout needed hold buffers at eleven write-queue inputs, which its settings now name.
+- `tfc_top`: its command on this build had not ended when this was written. Its final stage read setup +10.8 ps at SS and hold +3.0 ps at FF (+3.2 ps in shift).
+- Own checks (`make own-checks`): SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop pass. Flat timing misses hold in func at FF by 0.3 ps at two write-queue inputs inside channel 3, and passes setup (+20.9 ps at SS) and every other mode and corner. The clock report passes 25 of 30 items and misses clk_core skew at SS (100.0 ps against 100), clk_mem skew at SS (137.6 ps), the mem-to-core crossing at SS (88.6 ps against 80) and the `clk_mem_out` advance (153.9 ps at SS, 69.4 ps at FF). The boundary comparison differs by up to 29.1 ps against 10. The four-state run passes. Each miss is a row of `signoff/pending`.
+- The top's ECO read an endpoint's setup from its first path group only, and left `scan_out[14]` 7.0 ps short against clk_reg while it read the port as met against clk_core. A last ECO stage (a fourth round, then threshold-voltage swaps that read every clock's path) mended it and a shift hold miss that the third round's wires left. The ECO rounds themselves still read the first group, which this build's last stage covers for setup at SS only.
+- The tree stage still reads clk_mem and clk_reg 24 ps early at SS, since in its two-corner session the divided clocks have one source latency for both scenes. A trial that corrects the reading was no better at global route and is recorded, not adopted. The ECO's clock step corrects the lines on the routed wires.
+- `eco/tfc_channel_release_1.0.tcl` holds the named hold buffers and rerouted pin of release 1.0's channel layout, which the flow's channel settings applied up to 9b9eb76 (the release build of 0c2bc10 ran them). The present layout does not use them.
 
 ## Release 1.0
 
-**Neither release 1.0 nor the head is signed off.** Both levels' commands give SIGNOFF PASS, but own checks miss. Release 1.0 missed flat timing, the clock report and the boundary comparison. The head still misses the clock report (clk_mem skew and the `clk_mem_out` advance) and the boundary comparison, the rows of `signoff/pending`.
+**Release 1.0 is not signed off.** Both levels' commands gave SIGNOFF PASS, but own checks missed: flat timing, the clock report and the boundary comparison. The head's misses are in the section above.
 
 One `make signoff RELEASE=1` ran from 15:13 to 20:40 in a new clone of 0c2bc10 with an empty build folder: both levels to GDS, the command at both levels with the release bars (`--release`, which also compares each run's figures with `runs/signoff.csv`), the own checks, the four-state run and the hand-off views. The clone was brought forward to ad5e9b4 before the top's command started; the commits between change only `runs/`, `README.md`, `doc/` and the own rows of `signoff/pending`, none of which a flow stage reads (record in `runs/release-1.0.rst`).
 
@@ -36,38 +39,40 @@ The own checks of the release run (`make own-checks`, figures equal to those on 
 - the boundary comparison of flat and abstract timing differs by up to 24.7 ps against 10 ps.
 - the SLVT share, the partition's utilization and the scan shift through all 20 chains pass.
 
-**Open at release 1.0.** The own checks' misses above were open in release 1.0: flat hold in channel 2, the clock report's skew, crossing skew and clk_mem_out advance, and the boundary comparison. Flat hold inside channel 2 is the one for a chip team to weigh in the released views: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. The head's rebuilt top closes it, and every item of the clock report but clk_mem skew and the clk_mem_out advance (above). Two surviving mutants stay listed (below).
+**Open at release 1.0.** The own checks' misses above were open in release 1.0: flat hold in channel 2, the clock report's skew, crossing skew and clk_mem_out advance, and the boundary comparison. Flat hold inside channel 2 is the one for a chip team to weigh in the released views: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. Two surviving mutants stay listed (below).
 
-The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of 8563929 in 14.5 minutes.
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of e9ce8b8 in 13.1 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) was frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. Three were made for failing tests: a zero-size job started while DONE was set raised no interrupt (bench `regs`), `reg_irq` passed through a gate with `reg_rst` that could pulse as a reset took effect (`make check-register-outputs`), and the AXI read and write IDs were unknown from reset until the first burst (`make fourstate`). The head's RTL is 72476a7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, whole runs of release 1.0 |
-| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, whole runs of release 1.0 |
-| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed | whole runs, release 1.0 |
-| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate` |
+| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, `make signoff` of 56c2004 |
+| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, `make signoff` of 56c2004 |
+| Bench, coverage, mutants, gate simulation | all pass | pass at the channel, two mutants listed; the top's run had not ended | whole runs, `make signoff` of 56c2004 |
+| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate`, 56c2004 |
+| `reg_irq` from a flop | flop output, buffers and inverters only | pass: `reg_irq_reg/QN` through BUFx2 and INVx1 | `make check-register-outputs`, 56c2004 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
-| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.3% | `make own-checks`, release 1.0 |
-| Channel utilization growth to routing | within the outline | 62.3% to 76.3% (+22.4% cell area) | `make own-checks`, release 1.0 |
+| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.6% | `make own-checks`, 56c2004 |
+| Channel utilization growth to routing | within the outline | 62.6% to 76.6% (+22.3% cell area) | `make own-checks`, 56c2004 |
 | Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
-| SLVT share | ≤ 28% | 12.0% channel, 6.4% top, 10.3% flat | `make own-checks`, release 1.0 |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +22.1 ps; hold +0.09 ps | channel whole run, release 1.0 |
-| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, release 1.0 |
-| Static IR drop | 2.5% top, 0.5% channel | top 2.06% VDD, 2.00% VSS with the four channels' power; channel 0.34% VDD, 0.35% VSS | whole runs, release 1.0 |
-| Top setup at SS, TT, FF | ≥ 0 | +9.4 ps SS, met at every corner and mode | top whole run, release 1.0 |
-| Top hold, func and shift | ≥ 0 | +1.9 ps SS, +2.7 ps FF, both modes | top whole run, release 1.0 |
-| Top slew and capacitance | within limits | pass | top whole run, release 1.0 |
-| Flat timing across the hierarchy | met | setup +27.6 ps at SS; hold -2.1 ps func SS (6 endpoints), -15.5 ps func FF (498), -16.8 ps shift FF (6) | `make own-checks`, release 1.0 |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 577.0, 641.3, 528.0 ps | `make own-checks`, release 1.0 |
-| Skew within a domain | ≤ 100 ps | SS: 102.1 clk_core, 127.9 clk_mem, 2.1 clk_reg; FF: 94.4, 90.5, 2.2 | `make own-checks`, release 1.0 |
-| Crossing skew | ≤ 80 ps at SS and FF | SS: -87.7 core to mem, 73.4 mem to core; FF: -55.7, -58.0 | `build/reports/crossing_skew_*.txt`, release 1.0 |
-| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 133.7, 71.4 ps; clk_reg_out 147.9, 77.1 ps | `make own-checks`, release 1.0 |
-| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, release 1.0 |
-| Top DRC, LVS | pass | pass | top whole run, release 1.0 |
+| SLVT share | ≤ 28% | 12.2% channel, 7.4% top, 10.7% flat | `make own-checks`, 56c2004 |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +14.7 ps; hold +0.60 ps | channel whole run, 56c2004 |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, 56c2004 |
+| Static IR drop | 2.5% top, 0.5% channel | top not read yet; channel 0.36% | whole runs, 56c2004 |
+| Top setup at SS, TT, FF | ≥ 0 | not read yet (final stage +10.8 ps at SS) | top whole run, 56c2004 |
+| Top hold, func and shift | ≥ 0 | not read yet (final stage +3.0 ps at FF) | top whole run, 56c2004 |
+| Top slew and capacitance | within limits | not read yet | top whole run, 56c2004 |
+| Flat timing across the hierarchy | met | setup +20.9 ps at SS; hold -0.3 ps func FF (2 endpoints in channel 3), +3.2 ps shift FF, +18.7 ps func SS, +11.2 ps shift SS | `make own-checks`, 56c2004 |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 581.4, 643.7, 559.3 ps | `make own-checks`, 56c2004 |
+| Skew within a domain | ≤ 100 ps | SS: 100.0 clk_core, 137.6 clk_mem, 10.9 clk_reg; FF: 96.6, 90.4, 6.0 | `make own-checks`, 56c2004 |
+| Crossing skew | ≤ 80 ps at SS and FF | SS: -44.8 core to mem, 88.6 mem to core, 75.5 reg to core; FF: -36.8, -64.3, 30.4 | `build/reports/crossing_skew_*.txt`, 56c2004 |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 153.9, 69.4 ps; clk_reg_out 168.8, 89.0 ps | `make own-checks`, 56c2004 |
+| Boundary comparison, flat against abstract | within 10 ps | 24.0 ps bank, 29.1 cfg, 22.2 fetch and fill, 19.4 write | `make own-checks`, 56c2004 |
+| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, 56c2004 |
+| Top DRC, LVS | pass | not read yet (router violations 0) | top whole run, 56c2004 |
 
-"Release 1.0" is the clean `make signoff RELEASE=1` of 0c2bc10 described above (`runs/release-1.0.rst`), whose flow inputs are those of 84f12ae. The head's flow differs in the top's ECO stage only, and its figures are in the section above. Own-check figures are from its `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
+The own-check figures are from `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off. Release 1.0's figures are in its section above and in `runs/release-1.0.rst`.
 
 ## Hand-off views
 
