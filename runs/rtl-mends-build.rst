@@ -126,12 +126,25 @@ Sign-off and own checks
 -----------------------
 
 ``make signoff RECORD=1`` ran in the same clone at 56c2004 from 14:47, the two levels' commands
-beside the own checks and the hand-off views. The top's command had not ended when this was
-written:
+beside the own checks and the hand-off views, and ended after 57 minutes with exit 2 from the
+own checks:
 
 .. code-block:: text
 
+   signoff run signoff/tfc_channel.toml -j 6  --record
    SIGNOFF PASS tfc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff run signoff/tfc_top.toml -j 8  --record
+   PASS  slack        36 of 36 items passed, 1950 s
+   PASS  clocks       16 of 16 items passed, 2754 s
+   PASS  ir           2 of 2 items passed, 3153 s
+   PASS  routing      6 of 6 items passed, 3433 s
+   figures: ... power_mw=98.307 period_ns=1 setup_slack_ns=0.010769 hold_slack_ns=0.002989 ...
+   SIGNOFF PASS tfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's setup is +10.8 ps at SS, hold +18.7 ps at SS and +3.0 ps at FF (in shift), with
+98.31 mW and 2.09% of static drop (release 1.0: +9.4, +1.9 and +2.7 ps, 98.55 mW, 2.06%).
+Both levels' figures are written to ``runs/signoff.csv``. The four-state run passed, and the
+hand-off views were written.
 
 The own checks, read flat in OpenSTA with each level's extracted parasitics:
 
@@ -216,7 +229,6 @@ stays the correction on the routed wires.
 Open
 ----
 
-- The top's command on this build, which had not ended when this was written.
 - The own checks' misses above, each a row of ``signoff/pending``.
 - The ECO rounds read an endpoint's slack from its first path group. The last ECO stage's
   swaps read every group, for setup at SS and hold at FF, but hold buffers are placed by the

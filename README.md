@@ -10,10 +10,10 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Head: the RTL mends, rebuilt from synthesis
 
-**The head is not signed off.** Both levels were rebuilt from synthesis in one clone with a build folder that started empty. Its stages ran while the flow was corrected (the channel's ECO three times, the top's last ECO stage added after its ECO stage), each run again because its inputs had changed, so the layout is that of the flow of 56c2004, though not from one uninterrupted `make`. One `make signoff RECORD=1` in that clone of 56c2004 then judged both levels (record in `runs/rtl-mends-build.rst`). The channel's command passes, the top's had not ended when this was written, and three own checks miss. The RTL holds the three mends named under RTL freeze below. The figures in the table below are from this build.
+**The head is not signed off.** Both levels were rebuilt from synthesis in one clone with a build folder that started empty. Its stages ran while the flow was corrected (the channel's ECO three times, the top's last ECO stage added after its ECO stage), each run again because its inputs had changed, so the layout is that of the flow of 56c2004, though not from one uninterrupted `make`. One `make signoff RECORD=1` in that clone of 56c2004 then judged both levels (record in `runs/rtl-mends-build.rst`). Both levels' commands give SIGNOFF PASS, but three own checks miss, so the target ended with exit 2 after 57 minutes. The RTL holds the three mends named under RTL freeze below. The figures in the table below are from this build.
 
 - `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%). Its new layout needed hold buffers at eleven write-queue inputs, which its settings now name.
-- `tfc_top`: its command on this build had not ended when this was written. Its final stage read setup +10.8 ps at SS and hold +3.0 ps at FF (+3.2 ps in shift).
+- `tfc_top`: SIGNOFF PASS, 29 checks passed, figures written to `runs/signoff.csv` (setup +10.8 ps at SS, hold +18.7 ps at SS and +3.0 ps at FF, 98.31 mW, IR 2.09%), with levels judging the channel inside it.
 - Own checks (`make own-checks`): SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop pass. Flat timing misses hold in func at FF by 0.3 ps at two write-queue inputs inside channel 3, and passes setup (+20.9 ps at SS) and every other mode and corner. The clock report passes 25 of 30 items and misses clk_core skew at SS (100.0 ps against 100), clk_mem skew at SS (137.6 ps), the mem-to-core crossing at SS (88.6 ps against 80) and the `clk_mem_out` advance (153.9 ps at SS, 69.4 ps at FF). The boundary comparison differs by up to 29.1 ps against 10. The four-state run passes. Each miss is a row of `signoff/pending`.
 - The top's ECO read an endpoint's setup from its first path group only, and left `scan_out[14]` 7.0 ps short against clk_reg while it read the port as met against clk_core. A last ECO stage (a fourth round, then threshold-voltage swaps that read every clock's path) mended it and a shift hold miss that the third round's wires left. The ECO rounds themselves still read the first group, which this build's last stage covers for setup at SS only.
 - The tree stage still reads clk_mem and clk_reg 24 ps early at SS, since in its two-corner session the divided clocks have one source latency for both scenes. A trial that corrects the reading was no better at global route and is recorded, not adopted. The ECO's clock step corrects the lines on the routed wires.
@@ -41,7 +41,7 @@ The own checks of the release run (`make own-checks`, figures equal to those on 
 
 **Open at release 1.0.** The own checks' misses above were open in release 1.0: flat hold in channel 2, the clock report's skew, crossing skew and clk_mem_out advance, and the boundary comparison. Flat hold inside channel 2 is the one for a chip team to weigh in the released views: the top's sign-off times the channel through its abstract, whose 85 ps core-to-mem hold margin stands for the top's share of skew, while in flat timing channel 2's pins see 94.1 ps at FF. Two surviving mutants stay listed (below).
 
-The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of e9ce8b8 in 13.1 minutes.
+The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification). CI (`.ci/run`, with an empty HOME) passed in a clean clone of 54053d3, the last commit that changes the flow, in 11.7 minutes.
 
 **RTL freeze.** The RTL (`rtl/`) was frozen at commit 5bf780b. Later RTL changes need a reason from a report, a review or a failing test. Three were made for failing tests: a zero-size job started while DONE was set raised no interrupt (bench `regs`), `reg_irq` passed through a gate with `reg_rst` that could pulse as a reset took effect (`make check-register-outputs`), and the AXI read and write IDs were unknown from reset until the first burst (`make fourstate`). The head's RTL is 72476a7.
 
@@ -49,7 +49,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 |---|---|---|---|
 | Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, `make signoff` of 56c2004 |
 | Read latency covered | 500 ns | 500 ns | bench `+test=workload`, `make signoff` of 56c2004 |
-| Bench, coverage, mutants, gate simulation | all pass | pass at the channel, two mutants listed; the top's run had not ended | whole runs, `make signoff` of 56c2004 |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed (one a level) | whole runs, `make signoff` of 56c2004 |
 | Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate`, 56c2004 |
 | `reg_irq` from a flop | flop output, buffers and inverters only | pass: `reg_irq_reg/QN` through BUFx2 and INVx1 | `make check-register-outputs`, 56c2004 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
@@ -59,10 +59,10 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | SLVT share | ≤ 28% | 12.2% channel, 7.4% top, 10.7% flat | `make own-checks`, 56c2004 |
 | Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +14.7 ps; hold +0.60 ps | channel whole run, 56c2004 |
 | Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, 56c2004 |
-| Static IR drop | 2.5% top, 0.5% channel | top not read yet; channel 0.36% | whole runs, 56c2004 |
-| Top setup at SS, TT, FF | ≥ 0 | not read yet (final stage +10.8 ps at SS) | top whole run, 56c2004 |
-| Top hold, func and shift | ≥ 0 | not read yet (final stage +3.0 ps at FF) | top whole run, 56c2004 |
-| Top slew and capacitance | within limits | not read yet | top whole run, 56c2004 |
+| Static IR drop | 2.5% top, 0.5% channel | top 2.09% with the four channels' power; channel 0.36% | whole runs, 56c2004 |
+| Top setup at SS, TT, FF | ≥ 0 | +10.8 ps SS, met at every corner and mode | top whole run, 56c2004 |
+| Top hold, func and shift | ≥ 0 | +18.7 ps SS, +3.0 ps FF, both modes | top whole run, 56c2004 |
+| Top slew and capacitance | within limits | pass | top whole run, 56c2004 |
 | Flat timing across the hierarchy | met | setup +20.9 ps at SS; hold -0.3 ps func FF (2 endpoints in channel 3), +3.2 ps shift FF, +18.7 ps func SS, +11.2 ps shift SS | `make own-checks`, 56c2004 |
 | Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 581.4, 643.7, 559.3 ps | `make own-checks`, 56c2004 |
 | Skew within a domain | ≤ 100 ps | SS: 100.0 clk_core, 137.6 clk_mem, 10.9 clk_reg; FF: 96.6, 90.4, 6.0 | `make own-checks`, 56c2004 |
@@ -70,7 +70,7 @@ The two surviving mutants cannot be seen at any port, and sign-off's design chec
 | Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 153.9, 69.4 ps; clk_reg_out 168.8, 89.0 ps | `make own-checks`, 56c2004 |
 | Boundary comparison, flat against abstract | within 10 ps | 24.0 ps bank, 29.1 cfg, 22.2 fetch and fill, 19.4 write | `make own-checks`, 56c2004 |
 | Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, 56c2004 |
-| Top DRC, LVS | pass | not read yet (router violations 0) | top whole run, 56c2004 |
+| Top DRC, LVS | pass | pass | top whole run, 56c2004 |
 
 The own-check figures are from `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off. Release 1.0's figures are in its section above and in `runs/release-1.0.rst`.
 
