@@ -10,12 +10,12 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Head: the RTL mends, rebuilt from synthesis
 
-**The head is not signed off.** Both levels were rebuilt from synthesis in one clone with a build folder that started empty. Its stages ran while the flow was corrected (the channel's ECO three times, the top's last ECO stage added after its ECO stage), each run again because its inputs had changed, so the layout is that of the flow of 56c2004, though not from one uninterrupted `make`. One `make signoff RECORD=1` in that clone of 56c2004 then judged both levels (record in `runs/rtl-mends-build.rst`). Both levels' commands give SIGNOFF PASS, but three own checks miss, so the target ended with exit 2 after 57 minutes. The RTL holds the three mends named under RTL freeze below. The figures in the table below are from this build.
+**The head is not signed off.** Both levels were rebuilt from synthesis in one clone with a build folder that started empty. Its stages ran while the flow was corrected (the channel's ECO three times, the top's last ECO stage added after its ECO stage), each run again because its inputs had changed, so the layout is that of the flow of 56c2004, though not from one uninterrupted `make`. One `make signoff RECORD=1` in that clone of 56c2004 then judged both levels (record in `runs/rtl-mends-build.rst`). Both levels' commands give SIGNOFF PASS, but three own checks miss, so the target ended with exit 2 after 57 minutes. The RTL holds the three mends named under RTL freeze below. The figures in the table below are from this build. The commits after 56c2004 change the documents, the run records, `runs/signoff.csv`, `signoff/pending` and the grouping of one stage's commands in the makefile.
 
 - `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%). Its new layout needed hold buffers at eleven write-queue inputs, which its settings now name.
 - `tfc_top`: SIGNOFF PASS, 29 checks passed, figures written to `runs/signoff.csv` (setup +10.8 ps at SS, hold +18.7 ps at SS and +3.0 ps at FF, 98.31 mW, IR 2.09%), with levels judging the channel inside it.
 - Own checks (`make own-checks`): SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop pass. Flat timing misses hold in func at FF by 0.3 ps at two write-queue inputs inside channel 3, and passes setup (+20.9 ps at SS) and every other mode and corner. The clock report passes 25 of 30 items and misses clk_core skew at SS (100.0 ps against 100), clk_mem skew at SS (137.6 ps), the mem-to-core crossing at SS (88.6 ps against 80) and the `clk_mem_out` advance (153.9 ps at SS, 69.4 ps at FF). The boundary comparison differs by up to 29.1 ps against 10. The four-state run passes. Each miss is a row of `signoff/pending`.
-- The top's ECO read an endpoint's setup from its first path group only, and left `scan_out[14]` 7.0 ps short against clk_reg while it read the port as met against clk_core. A last ECO stage (a fourth round, then threshold-voltage swaps that read every clock's path) mended it and a shift hold miss that the third round's wires left. The ECO rounds themselves still read the first group, which this build's last stage covers for setup at SS only.
+- The top's ECO read an endpoint's setup from its first path group only, and left `scan_out[14]` 7.0 ps short against clk_reg while it read the port as met against clk_core. A last ECO stage (a fourth round, then threshold-voltage swaps that read every clock's path) mended it and a shift hold miss that the third round's wires left. The ECO rounds themselves still read the first group, and the last stage's swaps, which read every group for setup at SS and hold at FF, cover what swaps can mend.
 - The tree stage still reads clk_mem and clk_reg 24 ps early at SS, since in its two-corner session the divided clocks have one source latency for both scenes. A trial that corrects the reading was no better at global route and is recorded, not adopted. The ECO's clock step corrects the lines on the routed wires.
 - `eco/tfc_channel_release_1.0.tcl` holds the named hold buffers and rerouted pin of release 1.0's channel layout, which the flow's channel settings applied up to 9b9eb76 (the release build of 0c2bc10 ran them). The present layout does not use them.
 
