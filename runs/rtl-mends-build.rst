@@ -7,8 +7,9 @@ pulse as a reset took effect (``make check-register-outputs`` on the synthesized
 ``m_axi_arid`` and ``m_axi_awid`` were unknown from reset until the first burst (``make
 fourstate`` with working clock-gate models). The mends are in 00ca1be and 72476a7. The first
 changes the channel and the top, the other two the top alone. Both levels were laid out
-again from synthesis in one clone with an empty build folder, and this record gives that
-build and its sign-off.
+again from synthesis in one clone whose build folder started empty, with stages run again
+where the flow was corrected on the way (below), and this record gives that build and its
+sign-off.
 
 Channel
 -------
@@ -56,8 +57,9 @@ static IR drop                  0.34%             0.36%
 utilization                     76.3%             76.6%
 =============================== ================= =================
 
-The channel took 62 minutes to its views with the second ECO run (detailed route 14.6
-minutes, ECO 19.2).
+Counted once each, the channel's stages took 48 minutes to its views (detailed route 14.6
+minutes, ECO 19.2). The two ECO runs before the last, with the final stage and views
+after the second, added 28 minutes (09:53 to 11:09 in all).
 
 Top
 ---
@@ -65,8 +67,8 @@ Top
 The top was laid out against those views from 11:09 (synthesis 0.5 minutes, floorplan and
 grid 2.8, placement 8.0, tree 4.9, shift hold 2.4, global route 15.0, detailed route 32.7,
 ECO in three rounds 94.7, final 11.5). Global route read setup -8.0 ps at SS (3 endpoints)
-and the routed database -71.1 ps (16), from bank 7 into channel 3, whose clk_core line the
-tree stage had left 27 ps early (the trial below). The ECO's clock step read channel 3's
+and the routed database -71.1 ps (16), from bank 7 into channel 3, whose clk_core pin the
+tree stage had clocked 27.5 ps earlier than the trial below did. The ECO's clock step read channel 3's
 clk_mem pin 110.0 ps after its clk_core pin and padded the clk_core line by two buffers,
 and took pads out of banks 1, 4, 5 and 7 and the ``clk_mem_out`` line:
 
