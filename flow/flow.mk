@@ -20,11 +20,12 @@ tfc_channel_ECO := 1
 tfc_top_ECO := 1
 tfc_top_ECO_LAST := 1
 
+# Each corner has a max view (tfc_channel_CORNER.lib) and a min view (_min.lib) of the channel.
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_ABSTRACT := $(BUILD_DIR)/tfc_channel/abstract/tfc_channel.lef \
-  $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD_DIR)/tfc_channel/abstract/tfc_channel_$(corner).lib)
+  $(foreach corner,$(ABSTRACT_CORNERS),$(foreach view,$(corner) $(corner)_min,$(BUILD_DIR)/tfc_channel/abstract/tfc_channel_$(view).lib))
 # the views that the back-end stages read, at the slow and fast corners
-CHANNEL_VIEWS := $(foreach corner,SS FF,$(BUILD_DIR)/tfc_channel/abstract/tfc_channel_$(corner).lib)
+CHANNEL_VIEWS := $(foreach corner,SS FF,$(foreach view,$(corner) $(corner)_min,$(BUILD_DIR)/tfc_channel/abstract/tfc_channel_$(view).lib))
 
 # platform views for the GDS
 # fakeram_256x128 has no layout in the kit, so it stays an empty cell.
@@ -184,13 +185,16 @@ $(eval $(call design_rules,tfc_channel))
 $(eval $(call design_rules,tfc_top))
 
 # channel abstract
-# Each corner's timing view is written from the routed channel in a session of its own, from
-# the constraints less set_driving_cell, and the LEF comes with the slow view.
+# Each corner's timing views are written from the routed channel in a session of its own, from
+# the constraints less set_driving_cell; the min view comes with the max view, and the LEF
+# with the slow one.
 ABSTRACT_INPUTS := $(tfc_channel_ROUTE_INPUTS) $(tfc_channel_DIR)/6_final.odb flow/scripts/abstract.tcl
 $(foreach corner,$(ABSTRACT_CORNERS),$(eval $(call stamp_rule,$(tfc_channel_DIR)/abstract/tfc_channel_$(corner).lib,$(ABSTRACT_INPUTS))))
 $(tfc_channel_DIR)/abstract/tfc_channel_%.lib: $(tfc_channel_DIR)/abstract/tfc_channel_%.lib.stamp
 	$(call run_stage,$@,abstract_$*,$(tfc_channel_ENV) CORNER=$* $(OPENROAD_RUN) flow/scripts/abstract.tcl)
 $(tfc_channel_DIR)/abstract/tfc_channel.lef: $(tfc_channel_DIR)/abstract/tfc_channel_SS.lib
+$(foreach corner,$(ABSTRACT_CORNERS),$(eval $(tfc_channel_DIR)/abstract/tfc_channel_$(corner)_min.lib: \
+  $(tfc_channel_DIR)/abstract/tfc_channel_$(corner).lib ; @test -s $$@ || { echo "abstract: no $$@, remove $$< to write both again"; exit 1; }))
 
 # checks
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py

@@ -1,5 +1,6 @@
 # Run by sta from the project's root with the inputs of flat_timing.tcl, and CHANNEL_ABSTRACT
-# (build/tfc_channel/abstract) or CHANNEL_LIB, the channel's Liberty for every corner read.
+# (build/tfc_channel/abstract) or CHANNEL_LIB, the channel's max view for every corner read,
+# whose min view (_min.lib beside it) serves the early delays.
 
 proc fail {message} {
   global view mode corner
@@ -198,7 +199,8 @@ if {$view eq "flat"} {
   set top_netlist [setting TOP_NETLIST build/tfc_top/6_final.v]
   set top_spef [setting TOP_SPEF build/tfc_top/6_final.spef]
   set channel_lib [setting CHANNEL_LIB [setting CHANNEL_ABSTRACT build/tfc_channel/abstract]/tfc_channel_$corner.lib]
-  foreach path [list $sdc $top_netlist $top_spef $channel_lib] {
+  set channel_min_lib [regsub {\.lib$} $channel_lib _min.lib]
+  foreach path [list $sdc $top_netlist $top_spef $channel_lib $channel_min_lib] {
     if {![file isfile $path]} {
       fail "no file $path"
     }
@@ -206,12 +208,14 @@ if {$view eq "flat"} {
   set design tfc_top
   source flow/settings/common.tcl
   sta::set_thread_count $threads
-  foreach lib [concat [corner_libs $corner] [list $sram_lib $channel_lib]] {
+  foreach lib [concat [corner_libs $corner] [list $sram_lib]] {
     if {![file isfile $lib]} {
       fail "no Liberty $lib"
     }
     read_liberty $lib
   }
+  read_liberty -max $channel_lib
+  read_liberty -min $channel_min_lib
   read_verilog $top_netlist
   if {![link_design tfc_top]} {
     fail "tfc_top does not link"
@@ -244,7 +248,7 @@ if {$view eq "flat"} {
       fail "driver $name has loads and no parasitics"
     }
   }
-  puts "boundary_timing_abstract: note: channel view $channel_lib"
+  puts "boundary_timing_abstract: note: channel views $channel_lib and $channel_min_lib"
 } else {
   fail "view $view is not flat or abstract"
 }

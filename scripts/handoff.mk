@@ -34,7 +34,8 @@ LOGS := $(HANDOFF_DIR)/logs
 # inputs
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb v gds,$(BUILD_DIR)/$(level)/6_final.$(kind))) \
   $(CHANNEL_VIEWS_DIR)/tfc_channel.lef \
-  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(CHANNEL_VIEWS_DIR)/tfc_channel_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(CHANNEL_VIEWS_DIR)/tfc_channel_$(corner).lib \
+    $(CHANNEL_VIEWS_DIR)/tfc_channel_$(corner)_min.lib) \
   $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_REPORTS)/crossing_skew_$(corner).txt) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
 
@@ -90,9 +91,10 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(level))))
 
-# partition abstract, as the top was built with it
+# partition abstract, as the top was built with it: the max and min view of each corner
 CHANNEL_ABSTRACT_VIEWS := $(HANDOFF_DIR)/abstract/tfc_channel.lef \
-  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/abstract/tfc_channel_$(corner).lib)
+  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/abstract/tfc_channel_$(corner).lib \
+    $(HANDOFF_DIR)/abstract/tfc_channel_$(corner)_min.lib)
 $(CHANNEL_ABSTRACT_VIEWS): $(HANDOFF_DIR)/abstract/%: $(CHANNEL_VIEWS_DIR)/%
 	$(call copy,$@,$<)
 
@@ -101,7 +103,8 @@ $(CHANNEL_ABSTRACT_VIEWS): $(HANDOFF_DIR)/abstract/%: $(CHANNEL_VIEWS_DIR)/%
 # $(call top_model,mode,corner)
 define top_model
 $(HANDOFF_DIR)/abstract/tfc_top_$(1)_$(2).lib: $(BUILD_DIR)/tfc_top/6_final.odb $(HANDOFF_DIR)/spef/tfc_top_$(2).spef \
-  constraints/tfc_top.$(1).sdc $(CHANNEL_VIEWS_DIR)/tfc_channel_$(2).lib scripts/handoff_model.tcl
+  constraints/tfc_top.$(1).sdc $(CHANNEL_VIEWS_DIR)/tfc_channel_$(2).lib $(CHANNEL_VIEWS_DIR)/tfc_channel_$(2)_min.lib \
+  scripts/handoff_model.tcl
 	$$(call session,$$@,model_tfc_top_$(1)_$(2),DESIGN=tfc_top MODE=$(1) CORNER=$(2) DATABASE=$(BUILD_DIR)/tfc_top/6_final.odb \
 	  SPEF_DIR=$(HANDOFF_DIR)/spef SDC_FILE=constraints/tfc_top.$(1).sdc WORK_DIR=$(LOGS) OUTPUT=$$@ \
 	  $(if $(filter func_SS,$(1)_$(2)),LEF=$(HANDOFF_DIR)/abstract/tfc_top.lef),scripts/handoff_model.tcl)

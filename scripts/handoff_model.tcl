@@ -11,7 +11,8 @@ foreach lib [corner_libs $corner] {
 }
 read_liberty $sram_lib
 foreach block $hard_blocks {
-  read_liberty $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+  read_liberty -max $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+  read_liberty -min $::env(BUILD_DIR)/$block/abstract/${block}_${corner}_min.lib
 }
 
 # constraints for the model

@@ -36,7 +36,7 @@ set shift_modes [expr {[info exists repair_modes] && "shift" in $repair_modes}]
 if {$shift_modes} {
   set_mode shift
   foreach scene {shift_slow shift_fast} {
-    define_scene $scene -mode shift -liberty [dict get $corner_liberty FF]
+    define_scene $scene -mode shift {*}[scene_liberty FF]
   }
   sta::set_cmd_scene [sta::find_scene slow]
 }

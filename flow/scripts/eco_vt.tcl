@@ -15,7 +15,7 @@ if {[info exists ::env(VT_STEP)] && $::env(VT_STEP) eq "parasitics"} {
 # scenes as the ECO reads them, shift at FF alone and with the clock gates open
 set_mode shift
 foreach scene {shift_slow shift_fast} {
-  define_scene $scene -mode shift -liberty [dict get $corner_liberty FF]
+  define_scene $scene -mode shift {*}[scene_liberty FF]
 }
 sta::set_cmd_scene [sta::find_scene slow]
 foreach scene [sta::scenes] {

@@ -21,6 +21,8 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_liberty $sram_lib
+# a block's max view serves late and its min view early delays
 foreach block $hard_blocks {
-  read_liberty $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+  read_liberty -max $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+  read_liberty -min $::env(BUILD_DIR)/$block/abstract/${block}_${corner}_min.lib
 }

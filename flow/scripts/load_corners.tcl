@@ -17,19 +17,31 @@ foreach block $hard_blocks {
 }
 
 # Liberty of each corner, with the macros' own views
-# The SRAM has a typical view only, which both corners read.
+# The SRAM has a typical view only, which both corners read. corner_liberty names the
+# libraries of a corner's late delays, corner_liberty_min those of its early delays, which
+# take a block's min view in place of its max view.
 set corner_liberty {}
+set corner_liberty_min {}
 foreach corner {SS FF} {
-  set files [corner_libs $corner]
-  foreach block $hard_blocks {
-    lappend files $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+  set files {}
+  foreach file [corner_libs $corner] {
+    lappend files $file both
   }
-  foreach file $files {
+  foreach block $hard_blocks {
+    lappend files $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib max \
+      $::env(BUILD_DIR)/$block/abstract/${block}_${corner}_min.lib min
+  }
+  foreach {file role} $files {
     set known [lmap library [get_libs -quiet *] {get_name $library}]
     read_liberty $file
     foreach library [get_libs *] {
       if {[get_name $library] ni $known} {
-        dict lappend corner_liberty $corner [get_name $library]
+        if {$role ne "min"} {
+          dict lappend corner_liberty $corner [get_name $library]
+        }
+        if {$role ne "max"} {
+          dict lappend corner_liberty_min $corner [get_name $library]
+        }
       }
     }
   }
@@ -37,16 +49,22 @@ foreach corner {SS FF} {
 read_liberty $sram_lib
 foreach corner {SS FF} {
   dict lappend corner_liberty $corner [get_name [get_libs $sram_master]]
+  dict lappend corner_liberty_min $corner [get_name [get_libs $sram_master]]
+}
+
+# the arguments of define_scene for a corner's libraries
+proc scene_liberty {corner} {
+  global corner_liberty corner_liberty_min
+  return [list -liberty_min [dict get $corner_liberty_min $corner] -liberty_max [dict get $corner_liberty $corner]]
 }
 
 # slow and fast scenes of one mode
 # The main mode's scenes are named slow and fast, a further mode's after the mode. A scene
 # takes its corner's libraries by their names, which do not always follow the file names.
 proc define_mode_scenes {mode {prefix ""}} {
-  global corner_liberty
   set_mode $mode
   foreach {scene corner} {slow SS fast FF} {
-    define_scene $prefix$scene -mode $mode -liberty [dict get $corner_liberty $corner]
+    define_scene $prefix$scene -mode $mode {*}[scene_liberty $corner]
   }
 }
 define_mode_scenes func
