@@ -182,8 +182,8 @@ LVS netlist           ``netlist/tfc_top_lvs.v``, ``netlist/tfc_channel_lvs.v``  
 SPEF                  ``spef/LEVEL_CORNER.spef``, corners SS, TT and FF                  an extraction of the final database for each corner that sign-off extracts, with the platform's rules. ASAP7 has one rule set, so the three files hold the same parasitics. The top's files hold the top's own nets.
 SDC as written        ``sdc/LEVEL.MODE.sdc``, modes func and shift                       the constraints, copied. They carry the reason of every exception and need the sign-off command's port-budget helper.
 SDC after layout      ``sdc/LEVEL.MODE.propagated.sdc``                                  a session on the final database with the SS and FF parasitics, which reads the written SDC, propagates every clock and writes it out. Each budget refers to the register whose clock arrival is nearest the mean at both corners.
-partition abstract    ``abstract/tfc_channel.lef``, ``abstract/tfc_channel_SS.lib``,     the abstract with which the top was built, copied. One Liberty file serves both modes.
-                      ``abstract/tfc_channel_FF.lib``
+partition abstract    ``abstract/tfc_channel.lef``, ``abstract/tfc_channel_CORNER.lib``  the abstract with which the top was built, copied, at SS and FF. Each corner has a max view (``tfc_channel_CORNER.lib``) and a min view (``tfc_channel_CORNER_min.lib``, library ``tfc_channel_CORNER_min``), to be read for late and for early delays (``read_liberty -max`` and ``-min``, or ``define_scene -liberty_max`` and ``-liberty_min``). Their checks are tables over the data pin's slew and carry the 5% derate of each pin's own path inside the channel; their clocked output arcs are the nominal late arrival (max view) or early arrival (min view), which the reading session derates. One pair serves both modes.
+                      ``abstract/tfc_channel_CORNER_min.lib``
 top abstract          ``abstract/tfc_top.lef``, ``abstract/tfc_top_MODE_CORNER.lib``     the final database with its parasitics, one session for each mode at SS and at FF, from the SDC without driving cells and without the forwarded clocks
 crossing-skew reports ``reports/crossing_skew_SS.txt``, ``reports/crossing_skew_FF.txt`` the project's clock report, copied
 ===================== ================================================================== ==========================================================

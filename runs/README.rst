@@ -57,6 +57,7 @@ Records
 - ``tfc_top-clock-lines.rst``: why the routed clock lines missed the tree stage's targets (the two-corner session's divider reading, the routed wires, the banks' last wire), the ECO's clock step, and the rebuilt top's own checks.
 - ``four-state-traffic.rst``: the four-state run's clock gate models, its register accesses and job, and the two ID outputs unknown from reset, which the RTL now resets.
 - ``rtl-mends-build.rst``: both levels rebuilt from synthesis with the RTL mends, the channel's hold buffers for its new layout, the top's last ECO stage, sign-off at both levels and the own checks, and a trial of the tree stage reading the divided clocks at SS alone.
+- ``views-build.rst``: what the channel's views got wrong against flat timing, how they are written now (slew tables, each check's own derate, a min view), their reading on the build of f728a00, a trace of the clock wires below the clock layers, and the clean build of d393816.
 - ``channel-lag-build.rst``: why channel 3's clk_mem pin lagged its clk_core pin and missed flat hold, the clock wires that the router puts below the clock layers, trials of the tree stage at global route, and the top laid out again from the tree stage with the mends, its last ECO stage, sign-off and the own checks.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the main figures of the recorded whole runs, which the record check compares.

@@ -10,13 +10,13 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Status
 
-**Not signed off.** The figures below are from one build in a clone of f728a00 (record in `runs/channel-lag-build.rst`): the channel as laid out at 56c2004 (no channel input changed since), the top laid out again from the tree stage with the flow of f728a00, and one `make signoff RECORD=1` of both levels, which ended with exit 2 after 45 minutes because two own checks miss. The build folder did not start empty, so this is not yet the clean run from an empty build folder that a hand-off needs. The commits after f728a00 change documents, `runs/` and `signoff/pending`, which no flow stage reads.
+**Not signed off.** The figures below are from one build in a clone of f728a00 (record in `runs/channel-lag-build.rst`): the channel as laid out at 56c2004 (no channel input changed since), the top laid out again from the tree stage with the flow of f728a00, and one `make signoff RECORD=1` of both levels, which ended with exit 2 after 45 minutes because two own checks miss. The build folder did not start empty, so this is not yet the clean run from an empty build folder that a hand-off needs. d393816 changes how the channel's views are written (slew tables, each check's own derate, a min view for early delays; `runs/views-build.rst`), which the top's stages read, so its figures need both levels laid out again; on the build of f728a00 those views bring the boundary comparison from 29.8 to 10.6 ps.
 
 - `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%).
 - `tfc_top`: SIGNOFF PASS, 29 checks passed, figures written to `runs/signoff.csv` (setup +1.7 ps, hold +2.8 ps in shift at FF, 98.17 mW, IR 2.07%), with levels judging the channel inside it.
 - Own checks (`make own-checks`): flat timing passes in both modes at SS and FF (setup +12.6 ps at SS, hold +3.1 ps at FF in func, +3.5 ps in shift), SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop pass. The clock report passes 29 of 30 items: clk_core skew (82.1 ps at SS, 92.3 ps at FF), every crossing (worst 77.4 ps, mem to core at SS) and the `clk_mem_out` advance (175.1 ps at SS, 83.6 ps at FF) are met, and clk_mem skew at SS misses (117.8 ps). The boundary comparison differs by up to 29.8 ps against 10.
 - The four-state run passes (1710 samples of 19 control outputs), and the hand-off wrote its 30 views.
-- CI (`.ci/run` with an empty HOME) passed in a clean clone of 8d8ea17 in 8.4 minutes; the commit after it changes this line alone.
+- CI (`.ci/run` with an empty HOME) passed in a clean clone of d393816 in 8.0 minutes.
 
 Open and listed:
 
@@ -62,7 +62,7 @@ The own-check figures are from `make own-checks` on the routed views, read flat 
 
 ## Hand-off views
 
-`make handoff` (part of `make signoff`) writes 30 views into `build/handoff/` from the final databases and lists them with their sizes and SHA-256 in `build/handoff/MANIFEST.txt`: the GDS of both levels, a simulation and an LVS netlist of each, SPEF at SS, TT and FF, the SDC of both modes as written and with propagated clocks, the channel's abstract (LEF, Liberty at SS and FF), the top's LEF and Liberty for each mode at SS and FF, and the crossing-skew reports at SS and FF. It fails when a view is missing or empty. The build of f728a00 wrote all 30. The chip team's reference (power and clock hookup, resets, port budgets, scan, the views and how each is rebuilt) is `doc/integration.rst`. Nothing that it builds is committed.
+`make handoff` (part of `make signoff`) writes 32 views into `build/handoff/` from the final databases and lists them with their sizes and SHA-256 in `build/handoff/MANIFEST.txt`: the GDS of both levels, a simulation and an LVS netlist of each, SPEF at SS, TT and FF, the SDC of both modes as written and with propagated clocks, the channel's abstract (LEF, and a max and a min Liberty view at SS and FF), the top's LEF and Liberty for each mode at SS and FF, and the crossing-skew reports at SS and FF. It fails when a view is missing or empty. The build of f728a00 wrote all 30 views of its flow, which had no min views. The chip team's reference (power and clock hookup, resets, port budgets, scan, the views and how each is rebuilt) is `doc/integration.rst`. Nothing that it builds is committed.
 
 ## Building and testing
 
