@@ -229,7 +229,7 @@ Clock tree
 
 clk_core enters at the west edge. The dividers and the test clock muxes sit in one placed cluster near the entry, where the forwarded clocks are tapped too. Each divided clock comes from one divider flop clocked by clk_core, and the ÷4 is not cascaded from clk_mem. Top flops, SRAM clock pins and channel flops share one leaf target. The top's tree reaches each channel's clock pins earlier by that channel's insertion delay, read from its abstract. The SRAM clock pins are balanced with the registers, not on a macro tree.
 
-The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 beside the cluster and then every 100 µm, so that the cluster's nets stay short and each long segment has a driver of its own. A line to a channel clock pin also ends in a BUFx12 at the pin, with its segments spread evenly and up to 135 µm long, because the channel's views allow 80 ps of slew at the pin and the fourth top's last segments, up to 100 µm of wire, gave up to 115 ps. The buffer at the pin makes the pin's arrival that of the line's last buffer, which is what the tree stage reads, where the fourth top's channel pins arrived later by their last segment's wire. The global router is given M6 and M7 for the clock nets, whose resistance is 12 Ω/µm against 19 on M5, and the tree stage estimates the lines on M6. The router leaves those layers on part of the lines, though: on the top of 56c2004 it put 4,724 µm of non-leaf clock guides on M4 and 569 µm on M2, against 8,267 µm on M6 and 4,490 µm on M7, and the first segment of most channel lines runs on M4. A routed line therefore differs from the tree stage's estimate by up to about 25 ps either way. The divided clocks leave the cluster behind their divider, 73 ps after clk_core at SS, so their lines are built of SLVT BUFx12, which leaves the farthest channel's clk_mem line room to be padded. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion), its gated branches' reach (line plus the gate and its subtree) and its forwarded port's reach, read at the port driver's output, a BUFx12, plus the advance, since padding cannot make a line faster. A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Every channel's clk_mem pin is aimed 40 ps after its clk_core pin at SS, about the 41.9 ps by which the channel's own clk_mem tree is shorter than its clk_core tree, and where the farthest channel's clk_mem line cannot be that early, clk_core's target rises until it can, so that no channel's clk_core line is padded alone. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel's clk_core pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
+The top's tree is built in three steps. The channel and SRAM clock pins, the clock gates' clock inputs and the forwarded clock ports are first taken off their root nets, and the tree builder balances the free registers below each root mux and the registers below each clock gate, net by net. Every held pin then gets a buffered line of its own from the cluster, with a BUFx12 beside the cluster and then every 100 µm, so that the cluster's nets stay short and each long segment has a driver of its own. A line to a channel clock pin also ends in a BUFx12 at the pin, with its segments spread evenly and up to 135 µm long, because the channel's views allow 80 ps of slew at the pin and the fourth top's last segments, up to 100 µm of wire, gave up to 115 ps. The buffer at the pin makes the pin's arrival that of the line's last buffer, which is what the tree stage reads, where the fourth top's channel pins arrived later by their last segment's wire. The global router is given M6 and M7 for the clock nets, whose resistance is 12 Ω/µm against 19 on M5, and the tree stage estimates the lines on M6. The router leaves those layers on part of the lines, though: on the top of 56c2004 it put 4,724 µm of non-leaf clock guides on M4 and 569 µm on M2, against 8,267 µm on M6 and 4,490 µm on M7, and the first segment of most channel lines runs on M4. It does so in its first pass, before any repair or incremental route, on nets that hold only buffer pins and are typed CLOCK, which is the router's own test for the clock layers; why was not traced. A routed line therefore differs from the tree stage's estimate by some 25 ps either way, and by 33 ps on the ``clk_mem_out`` line of the clean build of d393816, whose third segment ran on M2 to M5. The divided clocks leave the cluster behind their divider, 73 ps after clk_core at SS, so their lines are built of SLVT BUFx12, which leaves the farthest channel's clk_mem line room to be padded. Each clock's leaf target is the latest of its free registers' mean arrival, its channels' reach (line plus the channel's insertion), its gated branches' reach (line plus the gate and its subtree) and its forwarded port's reach, read at the port driver's output, a BUFx12, plus the advance, since padding cannot make a line faster. A divided clock takes clk_core's target, or its own floor where that is later, by at most 30 ps. Every channel's clk_mem pin is aimed 40 ps after its clk_core pin at SS, about the 41.9 ps by which the channel's own clk_mem tree is shorter than its clk_core tree, and where the farthest channel's clk_mem line cannot be that early, clk_core's target rises until it can, so that no channel's clk_core line is padded alone. Delay buffers are finally added at the root of each register tree and at the end of each line until every group reaches its target at SS within one buffer's delay. A channel's clk_core pin is then reached earlier by the channel's insertion, a clock gate by its branch's insertion and a forwarded port by its advance.
 
 On the sparse top the builder's leaves reach registers up to 140 µm away. Registers more than 25 µm from their leaf buffer are grouped within 25 µm, and each group gets a BUFx8 of its own. Below a clock gate that buffer hangs on the leaf. On a free register tree it would stand one buffer and a long wire behind its neighbours, so there it is fed by a line from the cluster and padded to the leaf target like a held pin. A leaf of a free tree whose registers still arrive more than 8 ps ahead of the target gets delay buffers ahead of its leaf buffer.
 

@@ -32,9 +32,12 @@ tfc_top     glob. rt. -8.0         --           -10.4        3.8          0     
 tfc_top     routed    10.8         --           0            3.0          0           0     36,952 µm² with macros
 tfc_top     glob. rt. 10.2         --           0            3.9          0           --    5,459 hold cells added
 tfc_top     routed    1.7          --           0            2.8          0           0     36,864 µm² with macros
+tfc_channel routed    14.7         not read     0            0.60         0           0     3,679 µm², 76.6%
+tfc_top     glob. rt. 9.7          --           0            5.0          0           --    158 hold cells added
+tfc_top     routed    11.4         --           0            -3.9         0           0     36,898 µm² with macros
 =========== ========= ============ ============ ============ ============ =========== ===== =============================
 
-Routed rows differ: clocks are propagated, setup and hold are the worst of SS and FF, parasitics are extracted (global-route estimates in the top row), overflow is the global router's and DRC is the detailed router's violation count. The first routed channel row is the first run through the back-end stages, and the second adds port buffers, a 20 ps setup margin and the shift-mode hold stage. The third channel row is sign-off's, after both modes were repaired together and the routed database was patched by ECO (hold is shift mode at FF). The top rows from the fifth on are the held-sink tree, whose reports are by scene, so the core column holds the worst setup slack of all clocks at SS. Rows 9 to 11 are the third runs (channel signed off at dc35081, top of d2ece5f); their routed figures are sign-off's, and the top's routed TNS is sign-off's total of the 8 failing setup endpoints. The three rows after them are the fourth runs: the channel's routed row is sign-off's (flow of 493015f), and the top's routed row is the ECO stage's own reading on extracted parasitics (hold at FF), since its whole sign-off run had not ended. The next two rows are the clean build of 7851b27 (``release-1.0.rst``), the row after them is its top rebuilt from the ECO stage at 0c2bc10 with three rounds (``tfc_top-eco-rounds.rst``), and the row after them is the top rebuilt from the ECO stage with the clock step (flow of 8563929, ``tfc_top-clock-lines.rst``); all four are sign-off's figures, with hold the worst of every corner and mode. The three rows before the last two are the build of the RTL mends (56c2004, ``rtl-mends-build.rst``): the routed rows are sign-off's, and the global-route row is the stage's own, with its hold cells counted from the tree stage on. The last two rows are the top laid out again from the tree stage with the channel-lag mends (flow of f728a00, ``channel-lag-build.rst``), counted the same way.
+Routed rows differ: clocks are propagated, setup and hold are the worst of SS and FF, parasitics are extracted (global-route estimates in the top row), overflow is the global router's and DRC is the detailed router's violation count. The first routed channel row is the first run through the back-end stages, and the second adds port buffers, a 20 ps setup margin and the shift-mode hold stage. The third channel row is sign-off's, after both modes were repaired together and the routed database was patched by ECO (hold is shift mode at FF). The top rows from the fifth on are the held-sink tree, whose reports are by scene, so the core column holds the worst setup slack of all clocks at SS. Rows 9 to 11 are the third runs (channel signed off at dc35081, top of d2ece5f); their routed figures are sign-off's, and the top's routed TNS is sign-off's total of the 8 failing setup endpoints. The three rows after them are the fourth runs: the channel's routed row is sign-off's (flow of 493015f), and the top's routed row is the ECO stage's own reading on extracted parasitics (hold at FF), since its whole sign-off run had not ended. The next two rows are the clean build of 7851b27 (``release-1.0.rst``), the row after them is its top rebuilt from the ECO stage at 0c2bc10 with three rounds (``tfc_top-eco-rounds.rst``), and the row after them is the top rebuilt from the ECO stage with the clock step (flow of 8563929, ``tfc_top-clock-lines.rst``); all four are sign-off's figures, with hold the worst of every corner and mode. The three rows before the last two are the build of the RTL mends (56c2004, ``rtl-mends-build.rst``): the routed rows are sign-off's, and the global-route row is the stage's own, with its hold cells counted from the tree stage on. The two rows before the last three are the top laid out again from the tree stage with the channel-lag mends (flow of f728a00, ``channel-lag-build.rst``), and the last three are the clean build of d393816 with the new channel views (``views-build.rst``), counted the same way.
 
 The top's clk_reg has 549 ps of setup slack. Hold is the worst hold slack under ideal clocks, before any hold repair.
 

@@ -107,3 +107,85 @@ typed CLOCK, with no register clock pin, which is the router's own test for a ne
 the clock layers. Later segments of the same lines run on M6. The incremental routes and the
 net types are therefore not the cause; what in the router's layer assignment leaves these
 nets below their range was not traced.
+
+The same happens on the clean build of d393816 below, where it costs a target. Its
+``clk_mem_out`` line runs from the cluster through four SLVT BUFx12 to the port driver, at
+the same places as on f728a00 (within 0.3 µm), but the router's first pass on the tree
+stage's database puts the third segment (``output10525_A_line3_net``, from (155.8, 105.6)
+to (231.4, 131.8) µm) on M2 to M5 (37.1, 18.2, 42.2 and 43.9 µm of guide) with 16.0 µm on
+M6, where f728a00's took 78.7 µm of M6 and 25.1 of M7. Read at SS on the ECO's extraction
+of the routed top, that segment takes 78.7 ps against 45.8, and the port is reached at
+404.2 ps against 372.4; the ECO's clock step then reads the advance at 144.4 ps against
+170 wanted, with no pad on the line to take out and the driver already a BUFx12.
+
+The default router is not the only one: ``global_route -use_cugr`` on the same database of
+the clean build keeps every one of these segments on M6 and M7, with only the pin stacks
+below (``output10525_A_line3_net`` 95.8 µm of M6 guide and 162.4 of M7, channel 2's clk_core
+third segment 52.4 and 52.4), but it reported 39,820 of wire overflow on 16,838 nets where
+the default router reports none, so it is no replacement as it stands. The mend to try next
+is a step after the first global route that finds every clock net that holds only buffer
+pins and routes below M6, and routes those again on M6 and M7 before the repairs.
+
+Clean build of d393816
+----------------------
+
+``make signoff RECORD=1`` ran in a clean clone of d393816 with an empty build folder from
+23:02 and ended after 193.8 minutes with exit 2. The channel took 34 minutes to its views
+(detailed route 10.5, ECO 13.2); its views are byte for byte those written from the build of
+f728a00's channel, so its layout is that of 56c2004 again. The top's stages: floorplan and
+grid 2.7 minutes, placement 7.0, tree 4.8, shift hold 1.8, global route 17.5, detailed route
+20.8 (no violation), ECO 45.8 (three rounds), last ECO 14.8, final 6.3.
+
+The tree stage set the same leaf targets as on f728a00 (clk_core 518.2 ps, clk_mem 529.5 ps
+against 529.9). Global route read every scene met (setup +9.7 ps at SS, hold +5.0 ps at FF). The tree stage and
+global route added 158 hold cells, against 5,459 on f728a00, and the ECO's first round made
+2,386 changes for hold (2,150 on f728a00); the top's cell area came out at 5,087 µm² against
+5,052. Why the early stages added so few hold cells with these views was not traced.
+The ECO's clock step read channel 2's clk_mem pin only 6.6 ps after its clk_core pin (37.1
+on f728a00), since that channel's clk_core line is late, and the clk_mem_out advance at
+144.4 ps; its three rounds ended at setup +8.9 ps and hold at least +3.0 ps in every scene.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  slack        35 of 36 items passed, 1446 s
+           fail output_hold/shift/FF: -0.003935 ns (at least 0), reg_irq_reg/QN to reg_irq; 1 of 709 endpoints miss, by 0.003935 ns in all
+   SIGNOFF FAIL tfc_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks: 6 passed, 1 failed
+
+``reg_irq`` in shift at FF misses by 3.9 ps: its budget refers to
+``u_write_arbiter.pair01_beat[82]_reg``, whose scan clock arrives at 311.2 ps against
+259.4 ps at ``reg_irq_reg``. The last ECO stage read that port at 30.6 ps and so left it,
+since it keeps 35 ps at output ports; the flow's session and sign-off's read this budget
+34.5 ps apart, as they read ``scan_out[16]`` 29.8 ps apart on f728a00.
+
+============================= ===================== =====================
+Figure                        build of f728a00      clean build, d393816
+============================= ===================== =====================
+top setup (sign-off)          +1.7 ps               +11.4 ps
+top hold (sign-off)           +2.8 ps               -3.9 ps (reg_irq)
+top power                     98.17 mW              98.40 mW
+top IR drop                   2.07%                 2.13%
+flat setup, SS                +12.6 ps              +11.4 ps
+flat hold, FF func / shift    +3.1 / +3.5 ps        +2.3 / +3.7 ps
+clk_core skew SS / FF         82.1 / 92.3 ps        105.2 / 104.2 ps
+clk_mem skew SS / FF          117.8 / 77.9 ps       137.0 / 90.0 ps
+mem to core crossing SS       77.4 ps               90.5 ps
+clk_mem_out advance SS / FF   175.1 / 83.6 ps       151.2 / 62.0 ps
+clk_core insertion SS         569.3 ps              594.3 ps
+boundary comparison           29.8 ps               8.2 ps
+============================= ===================== =====================
+
+The boundary comparison passes in every class (bank 3.6 ps, cfg 8.2, fetch and fill 4.5,
+write 6.0): the views are the mend of this record, and on this top the shift-mode path of
+``cfg_wdata[3]`` is no longer among the 20 worst. The clock report's misses come from the
+routed clock lines: channel 2's clk_core line and the ``clk_mem_out`` line have their third
+segment on M2 to M5 (above), and the read scoreboard's gated branch, under which
+``beat_data[322]`` sets both clk_mem's latest sink (633.6 ps) and the mem-to-core crossing,
+has 98.6, 33.1 and 106.0 µm of guide below M6 on its first line segment, second segment and
+the tree's first level, against 5.7, 81.5 and 29.6 µm on f728a00. The lines' buffers stand
+where they stood on f728a00; the router placed their wires differently, with the cells
+around them placed against other views. Neither the ECO's clock step nor the last ECO
+stage can make a line faster than its buffers and wires allow, so these misses stay with
+this layout. The four-state run passed, the hand-off wrote its 32 views, and CI passed on
+d393816 (8.0 minutes).

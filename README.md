@@ -4,25 +4,25 @@ Boomslang-TFC is the tiled-format converter of a mobile application processor's 
 
 ![The routed top](runs/tfc_top_route.png)
 
-The picture is the routed `tfc_top` (420.9 × 210.3 µm) from the GDS of the build of f728a00 below, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm), the same layout since 56c2004, is in `runs/tfc_channel_route.png`.
+The picture is the routed `tfc_top` (420.9 × 210.3 µm) from the GDS of the clean build of d393816 below, with the four channel partitions along the south edge and the eight SRAMs in the north row. The routed channel partition (90.72 × 56.70 µm) is in `runs/tfc_channel_route.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records in `runs/`.
 
 ## Status
 
-**Not signed off.** The figures below are from one build in a clone of f728a00 (record in `runs/channel-lag-build.rst`): the channel as laid out at 56c2004 (no channel input changed since), the top laid out again from the tree stage with the flow of f728a00, and one `make signoff RECORD=1` of both levels, which ended with exit 2 after 45 minutes because two own checks miss. The build folder did not start empty, so this is not yet the clean run from an empty build folder that a hand-off needs. d393816 changes how the channel's views are written (slew tables, each check's own derate, a min view for early delays; `runs/views-build.rst`), which the top's stages read, so its figures need both levels laid out again; on the build of f728a00 those views bring the boundary comparison from 29.8 to 10.6 ps.
+**Not signed off.** The figures below are from one `make signoff RECORD=1` of d393816 in a clean clone with an empty build folder (record in `runs/views-build.rst`), which ended with exit 2 after 194 minutes. The commits after d393816 change documents, `runs/` and `signoff/pending`, which no flow stage reads.
 
 - `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%).
-- `tfc_top`: SIGNOFF PASS, 29 checks passed, figures written to `runs/signoff.csv` (setup +1.7 ps, hold +2.8 ps in shift at FF, 98.17 mW, IR 2.07%), with levels judging the channel inside it.
-- Own checks (`make own-checks`): flat timing passes in both modes at SS and FF (setup +12.6 ps at SS, hold +3.1 ps at FF in func, +3.5 ps in shift), SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop pass. The clock report passes 29 of 30 items: clk_core skew (82.1 ps at SS, 92.3 ps at FF), every crossing (worst 77.4 ps, mem to core at SS) and the `clk_mem_out` advance (175.1 ps at SS, 83.6 ps at FF) are met, and clk_mem skew at SS misses (117.8 ps). The boundary comparison differs by up to 29.8 ps against 10.
-- The four-state run passes (1710 samples of 19 control outputs), and the hand-off wrote its 30 views.
+- `tfc_top`: SIGNOFF FAIL, 28 checks passed and `slack` failed on one endpoint, figures written to `runs/signoff.csv` (setup +11.4 ps; hold -3.9 ps at `reg_irq` in shift at FF, every other endpoint met; 98.40 mW, IR 2.13%), with levels judging the channel inside it.
+- Own checks (`make own-checks`), 6 of 7 pass: flat timing in both modes at SS and FF (setup +11.4 ps at SS, hold +2.3 ps at FF in func, +3.7 ps in shift), the boundary comparison of flat and abstract timing (largest difference 8.2 ps, within 10 in every class), SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop. The clock report passes 24 of 30 items: clock-pin slew, insertion, clk_reg skew, every crossing but clk_mem to clk_core at SS, clk_mem skew at FF and the `clk_reg_out` advance are met; clk_core skew (105.2 ps at SS, 104.2 at FF), clk_mem skew at SS (137.0 ps), the clk_mem to clk_core crossing at SS (90.5 ps) and the `clk_mem_out` advance (151.2 ps at SS, 62.0 at FF) miss.
+- The four-state run passes (1710 samples of 19 control outputs), and the hand-off wrote its 32 views.
 - CI (`.ci/run` with an empty HOME) passed in a clean clone of d393816 in 8.0 minutes.
 
 Open and listed:
 
-- The clock report's clk_mem skew at SS: 117.8 against 100 ps, between channel 0's `wr_data[132]` and `beat_data[491]`, which sits behind the read scoreboard's clock gate in a far register group that hangs one buffer below its leaf. It was 137.6 ps on the build of 56c2004 and 128.7 ps before it.
-- The boundary comparison of flat and abstract timing: up to 29.8 ps (cfg, `u_channel3/cfg_wdata[3]` in shift at SS, a path with 9.2 ns of setup slack), 24.1 ps (bank), 22.6 ps (fetch and fill) and 19.3 ps (write) against 10 ps. The channel's views carry a fixed margin for the derate on every check and arcs written at the 80 ps slew that the channel's inputs allow, so they read boundary paths more pessimistically than flat timing for setup, and up to 19 ps less so for hold at `wrsp_error`. The figure belongs to the channel's layout of 56c2004 (24.7 ps on the channel before it), and its mend is in the views, which needs both levels laid out again.
-- The clock lines are routed partly on M4 and M2, though the global router is given M6 and M7 for clock nets, so the routed lines differ from the tree stage's estimate by up to about 25 ps; the ECO's clock step corrects the banks, the channels and `clk_mem_out` on the routed wires.
+- The top's hold at `reg_irq` in shift at FF, -3.9 ps: its budget refers to a clk_mem register whose scan clock arrives 52 ps after `reg_irq_reg`'s. The last ECO stage keeps 35 ps at output ports but read this port at 30.6 ps; its session and sign-off's read the port's budget 34.5 ps apart, and why was not traced.
+- The clock report's misses above. The global router put whole segments of channel 2's clk_core line, the `clk_mem_out` line and the read scoreboard's gated branch on M2 to M5, though it is given M6 and M7 for clock nets, and such a segment is slower than one on M6 and M7 (the `clk_mem_out` line's third segment by about 33 ps). The router does so in its first pass, on nets that its own test sends to the clock layers.
+- The channel's views are written for both modes, with the scan enables free, so in scan mode they can time a pin through a functional path that flat timing removes; on this build the comparison stays within 10 ps.
 - The ECO rounds read an endpoint's slack from its first path group, so an output timed against several clocks can be left short; the last ECO stage's threshold-voltage pass reads every group and every scene, and covers what swaps can mend.
 - The two surviving mutants cannot be seen at any port, and sign-off's design check refuses a bench that reaches inside the design, so they stay listed (plan, Verification).
 - Each miss is a row of `signoff/pending`.
@@ -33,36 +33,36 @@ The RTL (`rtl/`) was frozen at 5bf780b. Three changes were made since for failin
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, build of f728a00 |
-| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, build of f728a00 |
-| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed (one a level) | whole runs, build of f728a00 |
-| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate`, build of f728a00 |
-| `reg_irq` from a flop | flop output, buffers and inverters only | pass: `reg_irq_reg/QN` through BUFx2 and INVx1 | `make check-register-outputs`, build of f728a00 |
+| Pass-through read rate at 500 ns | 1000 ‰ of clk_mem cycles | 1000 ‰ | bench `+test=workload`, clean build of d393816 |
+| Read latency covered | 500 ns | 500 ns | bench `+test=workload`, clean build of d393816 |
+| Bench, coverage, mutants, gate simulation | all pass | pass at both levels, two mutants listed (one a level) | whole runs, clean build of d393816 |
+| Four-state outputs after reset, through register accesses and a one-tile job | no X on control outputs | pass: 1710 samples of 19 control outputs, job to DONE | `make fourstate`, clean build of d393816 |
+| `reg_irq` from a flop | flop output, buffers and inverters only | pass: `reg_irq_reg/QN` through BUFx2 and INVx1 | `make check-register-outputs`, clean build of d393816 |
 | Protocol models | no error, under 5 min | pass, 69 s and 43 s | `make model`, 0000746 |
-| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.6% | `make own-checks`, build of f728a00 |
-| Channel utilization growth to routing | within the outline | 62.6% to 76.6% (+22.3% cell area) | `make own-checks`, build of f728a00 |
+| Channel outline, start utilization | 1:1.6, 62% | 90.72 × 56.70 µm, 62.6% | `make own-checks`, clean build of d393816 |
+| Channel utilization growth to routing | within the outline | 62.6% to 76.6% (+22.3% cell area) | `make own-checks`, clean build of d393816 |
 | Top outline | 2:1 | 420.912 × 210.33 µm | top floorplan |
-| SLVT share | ≤ 28% | 12.2% channel, 8.6% top, 11.1% flat | `make own-checks`, build of f728a00 |
-| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +14.7 ps; hold +0.60 ps | channel whole run, build of f728a00 |
-| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, build of f728a00 |
-| Static IR drop | 2.5% top, 0.5% channel | top 2.07% with the four channels' power; channel 0.36% | whole runs, build of f728a00 |
-| Top setup at SS, TT, FF | ≥ 0 | +1.7 ps, met at every corner and mode | top whole run, build of f728a00 |
-| Top hold, func and shift | ≥ 0 | +2.8 ps (shift at FF), met at every corner and mode | top whole run, build of f728a00 |
-| Top slew and capacitance | within limits | pass | top whole run, build of f728a00 |
-| Flat timing across the hierarchy | met | setup +12.6 ps at SS; hold +19.0 ps SS and +3.1 ps FF in func, +19.0 ps SS and +3.5 ps FF in shift | `make own-checks`, build of f728a00 |
-| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 569.3, 617.1, 525.9 ps | `make own-checks`, build of f728a00 |
-| Skew within a domain | ≤ 100 ps | SS: 82.1 clk_core, 117.8 clk_mem, 2.6 clk_reg; FF: 92.3, 77.9, 2.1 | `make own-checks`, build of f728a00 |
-| Crossing skew | ≤ 80 ps at SS and FF | SS: -43.8 core to mem, 77.4 mem to core, 33.3 reg to core, -32.8 core to reg; FF: -35.0, -59.5, -18.5, -4.8 | `build/reports/crossing_skew_*.txt`, build of f728a00 |
-| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 175.1, 83.6 ps; clk_reg_out 208.3, 103.9 ps | `make own-checks`, build of f728a00 |
-| Boundary comparison, flat against abstract | within 10 ps | 24.1 ps bank, 29.8 cfg, 22.6 fetch and fill, 19.3 write | `make own-checks`, build of f728a00 |
-| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, build of f728a00 |
-| Top DRC, LVS | pass | pass | top whole run, build of f728a00 |
+| SLVT share | ≤ 28% | 12.2% channel, 7.8% top, 10.9% flat | `make own-checks`, clean build of d393816 |
+| Channel setup and hold, both modes, SS/TT/FF | ≥ 0 | setup +14.7 ps; hold +0.60 ps | channel whole run, clean build of d393816 |
+| Channel DRC, LVS, equivalence, routing | pass | pass | channel whole run, clean build of d393816 |
+| Static IR drop | 2.5% top, 0.5% channel | top 2.13% with the four channels' power; channel 0.36% | whole runs, clean build of d393816 |
+| Top setup at SS, TT, FF | ≥ 0 | +11.4 ps, met at every corner and mode | top whole run, clean build of d393816 |
+| Top hold, func and shift | ≥ 0 | -3.9 ps at `reg_irq` in shift at FF (1 of 709 output endpoints); func +2.3 ps at FF | top whole run, clean build of d393816 |
+| Top slew and capacitance | within limits | pass | top whole run, clean build of d393816 |
+| Flat timing across the hierarchy | met | setup +11.4 ps at SS; hold +14.7 ps SS and +2.3 ps FF in func, +10.9 ps SS and +3.7 ps FF in shift | `make own-checks`, clean build of d393816 |
+| Insertion at SS | 595 ps clk_core, 714 ps clk_mem, clk_reg | 594.3, 633.6, 524.3 ps | `make own-checks`, clean build of d393816 |
+| Skew within a domain | ≤ 100 ps | SS: 105.2 clk_core, 137.0 clk_mem, 2.5 clk_reg; FF: 104.2, 90.0, 2.4 | `make own-checks`, clean build of d393816 |
+| Crossing skew | ≤ 80 ps at SS and FF | SS: 70.6 core to mem, 90.5 mem to core, 33.0 reg to core, -33.6 core to reg; FF: 41.8, -65.4, -22.9, -9.3 | `build/reports/crossing_skew_*.txt`, clean build of d393816 |
+| Forwarded clock advance | 160 to 240 ps SS, 80 to 120 ps FF (clk_mem_out); 100 to 300, 50 to 150 (clk_reg_out) | clk_mem_out 151.2, 62.0 ps; clk_reg_out 205.4, 102.5 ps | `make own-checks`, clean build of d393816 |
+| Boundary comparison, flat against abstract | within 10 ps | 3.6 ps bank, 8.2 cfg, 4.5 fetch and fill, 6.0 write | `make own-checks`, clean build of d393816 |
+| Scan shift through all 20 chains | pass | pass | `make check-scan-shift`, clean build of d393816 |
+| Top DRC, LVS | pass | pass | top whole run, clean build of d393816 |
 
 The own-check figures are from `make own-checks` on the routed views, read flat in OpenSTA with each level's extracted parasitics. The crossing-skew tables are written to `build/reports/` and copied into the hand-off.
 
 ## Hand-off views
 
-`make handoff` (part of `make signoff`) writes 32 views into `build/handoff/` from the final databases and lists them with their sizes and SHA-256 in `build/handoff/MANIFEST.txt`: the GDS of both levels, a simulation and an LVS netlist of each, SPEF at SS, TT and FF, the SDC of both modes as written and with propagated clocks, the channel's abstract (LEF, and a max and a min Liberty view at SS and FF), the top's LEF and Liberty for each mode at SS and FF, and the crossing-skew reports at SS and FF. It fails when a view is missing or empty. The build of f728a00 wrote all 30 views of its flow, which had no min views. The chip team's reference (power and clock hookup, resets, port budgets, scan, the views and how each is rebuilt) is `doc/integration.rst`. Nothing that it builds is committed.
+`make handoff` (part of `make signoff`) writes 32 views into `build/handoff/` from the final databases and lists them with their sizes and SHA-256 in `build/handoff/MANIFEST.txt`: the GDS of both levels, a simulation and an LVS netlist of each, SPEF at SS, TT and FF, the SDC of both modes as written and with propagated clocks, the channel's abstract (LEF, and a max and a min Liberty view at SS and FF), the top's LEF and Liberty for each mode at SS and FF, and the crossing-skew reports at SS and FF. It fails when a view is missing or empty. The clean build of d393816 wrote all 32. The chip team's reference (power and clock hookup, resets, port budgets, scan, the views and how each is rebuilt) is `doc/integration.rst`. Nothing that it builds is committed.
 
 ## Building and testing
 
