@@ -23,10 +23,14 @@ foreach scene [sta::scenes] {
 }
 set ::clock_tree_built 1
 source flow/scripts/timing.tcl
-read_mode shift $::env(SHIFT_SDC_FILE)
+# The clock gates are opened before the shift constraints are read, since their port budgets
+# refer to the register nearest the mean clock arrival when they are read: with the gates'
+# SE at 1 the gated registers have no arrival, and the mean of the others chose a register
+# 35 ps earlier than sign-off's, which read reg_irq's hold at +30.6 ps against -3.9.
 sta::set_cmd_scene [sta::find_scene shift_slow]
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "lib_pin_name==SE"]
 sta::set_cmd_scene [sta::find_scene slow]
+read_mode shift $::env(SHIFT_SDC_FILE)
 foreach scene [sta::scenes] {
   read_spef -corner $scene $spef
 }
