@@ -189,3 +189,36 @@ around them placed against other views. Neither the ECO's clock step nor the las
 stage can make a line faster than its buffers and wires allow, so these misses stay with
 this layout. The four-state run passed, the hand-off wrote its 32 views, and CI passed on
 d393816 (8.0 minutes).
+
+The reg_irq miss: the order in which the shift constraints are read
+-------------------------------------------------------------------
+
+The shift SDC's port budgets refer to the register nearest the mean clock arrival, as the
+sign-off command's helper finds it when the constraints are read. The last ECO stage (and the
+ECO rounds) read the shift constraints while ``scan_en`` held every ICG's SE at 1, through
+which OpenSTA passes no rising edge, and opened the gates only afterwards. The gated
+registers therefore had no arrival when the budgets were resolved, and the mean of the
+others chose ``u_read_scoreboard.entry_error[2]_reg``, where sign-off, which times through
+the gates, chose ``u_write_arbiter.pair01_beat[82]_reg``. Two probe sessions on the last
+ECO stage's database of the clean build, set up as that stage is:
+
+========================================== ======================================== ======================
+Order                                      scan_clk budget register                 reg_irq hold, shift FF
+========================================== ======================================== ======================
+constraints, then gates opened (the stage) ``u_read_scoreboard.entry_error[2]_reg`` +30.6 ps
+gates opened, then constraints             ``u_write_arbiter.pair01_beat[82]_reg``  -3.9 ps
+sign-off                                   ``u_write_arbiter.pair01_beat[82]_reg``  -3.9 ps
+========================================== ======================================== ======================
+
+The same order explains the 29.8 ps by which the stage and sign-off read ``scan_out[16]`` on
+the build of f728a00. f41c389 opens the gates first in the last ECO stage. The ECO rounds
+(``eco.tcl``) read the constraints in the old order still; that script is an input of the
+channel's ECO stage too, so changing it lays out both levels again.
+
+The top's last ECO stage was then run again with f41c389 on the clean build's database
+(``make signoff RECORD=1`` in the same clone, which reran only that stage and the ones after
+it). It now reads the shift budgets as sign-off does: before its pass, shift hold at -6.6 ps
+(another output) and ``reg_irq`` at -3.9 ps; it made 84 cells slower, which mended the first,
+but no threshold-voltage swap on ``reg_irq``'s path gives 3.9 ps, so it ended at -3.9 ps. That
+port needs a hold buffer, which only the ECO rounds insert, and they still read the budgets in
+the old order.
