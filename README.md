@@ -10,7 +10,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 ## Status
 
-**Not signed off.** The figures below are from one `make signoff RECORD=1` of d393816 in a clean clone with an empty build folder (record in `runs/views-build.rst`), which ended with exit 2 after 194 minutes. The commits after d393816 change documents, `runs/` and `signoff/pending`, which no flow stage reads.
+**Not signed off.** The figures below are from one `make signoff RECORD=1` of d393816 in a clean clone with an empty build folder (record in `runs/views-build.rst`), which ended with exit 2 after 194 minutes. f41c389 changes the top's last ECO stage, whose rerun on this build's database is in the record and leaves the figures below as they are; the other commits after d393816 change documents, `runs/` and `signoff/pending`, which no flow stage reads.
 
 - `tfc_channel`: SIGNOFF PASS, 27 checks passed, figures written to `runs/signoff.csv` (setup +14.7 ps, hold +0.60 ps in shift at FF, 5.22 mW, IR 0.36%).
 - `tfc_top`: SIGNOFF FAIL, 28 checks passed and `slack` failed on one endpoint, figures written to `runs/signoff.csv` (setup +11.4 ps; hold -3.9 ps at `reg_irq` in shift at FF, every other endpoint met; 98.40 mW, IR 2.13%), with levels judging the channel inside it.
@@ -20,7 +20,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 
 Open and listed:
 
-- The top's hold at `reg_irq` in shift at FF, -3.9 ps: its budget refers to a clk_mem register whose scan clock arrives 52 ps after `reg_irq_reg`'s. The last ECO stage keeps 35 ps at output ports but read this port at 30.6 ps; its session and sign-off's read the port's budget 34.5 ps apart, and why was not traced.
+- The top's hold at `reg_irq` in shift at FF, -3.9 ps: its budget refers to a clk_mem register whose scan clock arrives 52 ps after `reg_irq_reg`'s. The ECO stages read the shift constraints before opening the clock gates, so the budgets were resolved without the gated registers and referred to a register 35 ps earlier; the ECO rounds, which insert hold buffers, read the port at +30.6 ps and left it. The last ECO stage now opens the gates first (f41c389) and reads -3.9 ps as sign-off does, but swaps cannot mend it; the ECO rounds' script is also the channel's ECO stage's input, so its change waits for a build of both levels.
 - The clock report's misses above. The global router put whole segments of channel 2's clk_core line, the `clk_mem_out` line and the read scoreboard's gated branch on M2 to M5, though it is given M6 and M7 for clock nets, and such a segment is slower than one on M6 and M7 (the `clk_mem_out` line's third segment by about 33 ps). The router does so in its first pass, on nets that its own test sends to the clock layers.
 - The channel's views are written for both modes, with the scan enables free, so in scan mode they can time a pin through a functional path that flat timing removes; on this build the comparison stays within 10 ps.
 - The ECO rounds read an endpoint's slack from its first path group, so an output timed against several clocks can be left short; the last ECO stage's threshold-voltage pass reads every group and every scene, and covers what swaps can mend.
