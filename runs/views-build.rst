@@ -66,7 +66,10 @@ SS); and it derated the output arcs, which the top derates again. Its reading wa
 The second trial read the outputs' early arrival with the input delays still set, so the
 early arrival of ``scan_out[3]`` was that of ``test_mode`` through the output gate, 249 ps
 before the late one; the session now removes the input delays first and stops if an output's
-path starts at an input.
+path starts at an input. Both stops were seen to work: a copy of ``abstract.tcl`` without the
+removal stopped at FF with ``abstract: the min path to scan_out[0] starts at the input
+test_mode``, and the comparison's abstract session, given a folder without the min views,
+failed with ``no file .../tfc_channel_SS_min.lib``.
 
 Reading on the build of f728a00
 -------------------------------
