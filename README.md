@@ -16,7 +16,7 @@ The specification is in `doc/` (start at `doc/index.rst`), the run records in `r
 - `tfc_top`: SIGNOFF FAIL, 28 checks passed and `slack` failed on one endpoint, figures written to `runs/signoff.csv` (setup +11.4 ps; hold -3.9 ps at `reg_irq` in shift at FF, every other endpoint met; 98.40 mW, IR 2.13%), with levels judging the channel inside it.
 - Own checks (`make own-checks`), 6 of 7 pass: flat timing in both modes at SS and FF (setup +11.4 ps at SS, hold +2.3 ps at FF in func, +3.7 ps in shift), the boundary comparison of flat and abstract timing (largest difference 8.2 ps, within 10 in every class), SLVT share, the channel's utilization, the scan shift through all 20 chains and `reg_irq` from a flop. The clock report passes 24 of 30 items: clock-pin slew, insertion, clk_reg skew, every crossing but clk_mem to clk_core at SS, clk_mem skew at FF and the `clk_reg_out` advance are met; clk_core skew (105.2 ps at SS, 104.2 at FF), clk_mem skew at SS (137.0 ps), the clk_mem to clk_core crossing at SS (90.5 ps) and the `clk_mem_out` advance (151.2 ps at SS, 62.0 at FF) miss.
 - The four-state run passes (1710 samples of 19 control outputs), and the hand-off wrote its 32 views.
-- CI (`.ci/run` with an empty HOME) passed in a clean clone of d393816 in 8.0 minutes.
+- CI (`.ci/run` with an empty HOME) passed in clean clones of d393816 (8.0 minutes) and 496ea21 (8.3 minutes).
 
 Open and listed:
 
