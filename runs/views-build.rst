@@ -224,4 +224,7 @@ it). It now reads the shift budgets as sign-off does: before its pass, shift hol
 (another output) and ``reg_irq`` at -3.9 ps; it made 84 cells slower, which mended the first,
 but no threshold-voltage swap on ``reg_irq``'s path gives 3.9 ps, so it ended at -3.9 ps. That
 port needs a hold buffer, which only the ECO rounds insert, and they still read the budgets in
-the old order.
+the old order. The rest of that run (55 minutes) read the same: tfc_channel SIGNOFF PASS,
+tfc_top SIGNOFF FAIL with 28 passed and only ``output_hold/shift/FF`` at ``reg_irq`` short by
+3.9 ps, and the own checks as on the clean build (6 of 7, the same clock report misses).
+The README's figures stay those of the clean build.
