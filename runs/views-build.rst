@@ -59,7 +59,8 @@ The top's sessions read the min view for early delays (``read_liberty -min`` in 
 sessions, ``define_scene -liberty_min`` in the scenes), and so do the boundary comparison and
 the top's hand-off models. Sign-off takes one Liberty file a corner for a macro, the max view.
 
-Two faults of the first trials are kept in the script as checks. The first trial derived
+Two faults of the first trials were found and mended, and the second is also a stop in the
+script. The first trial derived
 each check's derate from the constraint file's input delays, which refer to a register's
 clock pin, so the slack difference also held the derate of that pin's clock (about 10 ps at
 SS); and it derated the output arcs, which the top derates again. Its reading was 21.1 ps.
@@ -213,16 +214,16 @@ gates opened, then constraints             ``u_write_arbiter.pair01_beat[82]_reg
 sign-off                                   ``u_write_arbiter.pair01_beat[82]_reg``  -3.9 ps
 ========================================== ======================================== ======================
 
-The same order explains the 29.8 ps by which the stage and sign-off read ``scan_out[16]`` on
-the build of f728a00. f41c389 opens the gates first in the last ECO stage. The ECO rounds
+The same order would account for the 29.8 ps by which the stage and sign-off read
+``scan_out[16]`` on the build of f728a00; that build was not probed. f41c389 opens the gates first in the last ECO stage. The ECO rounds
 (``eco.tcl``) read the constraints in the old order still; that script is an input of the
 channel's ECO stage too, so changing it lays out both levels again.
 
 The top's last ECO stage was then run again with f41c389 on the clean build's database
 (``make signoff RECORD=1`` in the same clone, which reran only that stage and the ones after
 it). It now reads the shift budgets as sign-off does: before its pass, shift hold at -6.6 ps
-(another output) and ``reg_irq`` at -3.9 ps; it made 84 cells slower, which mended the first,
-but no threshold-voltage swap on ``reg_irq``'s path gives 3.9 ps, so it ended at -3.9 ps. That
+at worst, with ``reg_irq`` at -3.9 ps; it made 84 cells slower, after which ``reg_irq`` is the
+worst at -3.9 ps, since no threshold-voltage swap on its path gives 3.9 ps. That
 port needs a hold buffer, which only the ECO rounds insert, and they still read the budgets in
 the old order. The rest of that run (55 minutes) read the same: tfc_channel SIGNOFF PASS,
 tfc_top SIGNOFF FAIL with 28 passed and only ``output_hold/shift/FF`` at ``reg_irq`` short by
